@@ -125,7 +125,7 @@ W1     16:0     PERIOD        REPETITIONS to SLOTS
 W1     27:24    FP_SHIFT      0 to 15
 W2     16:0     SLOT_OFFSET   below PERIOD
 W2     31:24    DEADLINE      REPETITIONS to 255
-W3     8:0      PRB_COUNT     N_RE = PRB_COUNT x 12 / COMB from 1 to 1,024
+W3     9:0      PRB_COUNT     N_RE = PRB_COUNT x 12 / COMB from 1 to 1,024
 W3     21:10    SEQUENCE_ID   0 to 4,095
 W3     31:22    WINDOW_START  0 to 1,023
 =====  =======  ============  ============================================

@@ -211,7 +211,9 @@ rounded half to even:
 
 ``zI = rhe((a yI + b yQ) / 2)``, ``zQ = rhe((a yQ - b yI) / 2)``.
 
-The result always fits 16 bits, so no saturation is needed. RE ``m`` is
+Each part is then saturated to 16 bits. Only a received part of -32,768
+can reach 32,768 (for example ``yI = -32,768``, ``a = -1`` and
+``b yQ = 32,767``), which saturates to 32,767. RE ``m`` is
 written to IFFT point ``rev4(m)``, the base-4 digit reversal of its 10-bit
 index.
 
