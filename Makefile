@@ -1,0 +1,226 @@
+DESIGN_ROOT := $(CURDIR)
+BUILD       := $(DESIGN_ROOT)/build/flow
+STAMPS      := $(BUILD)/stamps
+TOOLS_DIR   := $(DESIGN_ROOT)/tools
+
+include tools/tools.mk
+
+NUM_ENTRIES ?= 16
+PYTHON      ?= python3
+
+# SOURCES
+# The RTL list is the one of design.json. PLACEHOLDER=1 takes the stand-in top
+# under build/flow/placeholder, for exercising the flow before the top exists;
+# it has none of the datapath registers that the slice placement looks for.
+FLOORPLAN_DIR := $(DESIGN_ROOT)/flow/floorplan
+ifeq ($(PLACEHOLDER),1)
+RTL_FILES  := $(BUILD)/placeholder/grasse_prs.sv $(foreach unit,clk_div clock_gate passthrough sram_256x32 sram_256x128,rtl/prs_$(unit).sv)
+SLICES_TCL :=
+else
+RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLICES_TCL := $(FLOORPLAN_DIR)/slices.tcl
+endif
+
+# KIT
+KIT_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_CELLS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
+                $(KIT_LIBS)/asap7sc7p5t_$(group)))
+SRAM_LIBS  := $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram_256x128.lib
+
+# Flops stay DFFHQN, which have a scan twin, and the scan flops may be sized.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICGx*DC*
+
+# LAYOUT
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/grasse_prs/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(DESIGN_ROOT)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
+  DESIGN_ROOT=$(DESIGN_ROOT) SYNTH_OUT=$(BUILD)/synth FLOORPLAN_DIR=$(FLOORPLAN_DIR) SLICES_TCL=$(SLICES_TCL) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  $(ORFS_TOOL_VARS) \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# $(1): stage, $(2): odb and sdc of the stage without suffix, $(3): 1 once the tree is built.
+# Writes build/flow/STAGE/grasse_prs.{def,v} and summary.txt.
+define write_views
+	mkdir -p $(BUILD)/$(1)
+	STAGE_ODB=$(2).odb STAGE_SDC=$(2).sdc STAGE_TREE=$(3) STAGE_TIMED=$(if $(filter floorplan,$(1)),0,1) STAGE_DEF=$(BUILD)/$(1)/grasse_prs.def \
+	  STAGE_NETLIST=$(BUILD)/$(1)/grasse_prs.v STAGE_SUMMARY=$(BUILD)/$(1)/summary.txt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SCAN_CONTROLS_FREE=1 CHECK_LIBS='$(CHECK_LIBS)' \
+	  $(OPENROAD_EXE) -exit -no_init $(DESIGN_ROOT)/flow/stage_views.tcl > $(BUILD)/$(1)/views.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/views.log; exit 1; }
+	$(PYTHON) flow/vt_share.py $(BUILD)/$(1)/grasse_prs.v >> $(BUILD)/$(1)/summary.txt
+	@cat $(BUILD)/$(1)/summary.txt
+endef
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# its checksum file is rewritten only when the sums of its inputs differ.
+# $(1): checksum file, $(2): input files, $(3): settings that count too
+define checksum
+	@mkdir -p $(STAMPS)
+	@for file in $(2); do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
+	@{ sha256sum $(2) | sed 's|$(DESIGN_ROOT)/||'; echo '$(3)'; } | sha256sum > $(1).$$$$ \
+	  && if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place cts route finish signoff early ci checks check-faults equiv outline images power-sources clean FORCE
+all: finish
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
+$(STAMPS)/synth.sum: FORCE
+	$(call checksum,$@,$(SYNTH_INPUTS),$(NUM_ENTRIES) $(SLOW_CELLS) $(SRAM_LIBS) $(SYNTH_EXE))
+
+$(BUILD)/synth/grasse_prs.v: $(STAMPS)/synth.sum
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' \
+	  DESIGN_TOP=grasse_prs NUM_ENTRIES=$(NUM_ENTRIES) SYNTH_SDC=constraints/func.sdc \
+	  SYNTH_RTL_FILES='$(RTL_FILES)' $(call synth_command,$(BUILD)/synth) \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	$(PYTHON) flow/vt_share.py $(BUILD)/synth/cells.rpt | tee $(BUILD)/synth/vt_share.txt
+
+synth: $(BUILD)/synth/grasse_prs.v
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(BUILD)/synth/grasse_prs.v constraints/func.sdc flow/config.mk flow/hooks/post_floorplan.tcl \
+  $(wildcard $(FLOORPLAN_DIR)/*.tcl) $(ORFS_TOOL_FILES)
+$(STAMPS)/floorplan.sum: $(BUILD)/synth/grasse_prs.v FORCE
+	$(call checksum,$@,$(FLOORPLAN_INPUTS),$(LAYOUT_DONT_USE) $(OPENROAD_EXE))
+
+$(BUILD)/floorplan/grasse_prs.def: $(STAMPS)/floorplan.sum
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/synth/grasse_prs.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call write_views,floorplan,$(ORFS_RESULTS)/2_floorplan,0)
+
+floorplan: $(BUILD)/floorplan/grasse_prs.def
+
+# PLACEMENT
+PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/hooks/post_global_place.tcl \
+  $(wildcard $(FLOORPLAN_DIR)/*.tcl)
+$(STAMPS)/place.sum: $(BUILD)/floorplan/grasse_prs.def FORCE
+	$(call checksum,$@,$(PLACE_INPUTS),$(LAYOUT_DONT_USE))
+
+$(BUILD)/place/grasse_prs.def: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	$(call write_views,place,$(ORFS_RESULTS)/3_place,0)
+
+place: $(BUILD)/place/grasse_prs.def
+
+# CLOCK TREE
+CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl constraints/func.sdc
+$(STAMPS)/cts.sum: $(BUILD)/place/grasse_prs.def FORCE
+	$(call checksum,$@,$(CTS_INPUTS),$(LAYOUT_DONT_USE))
+
+$(BUILD)/cts/grasse_prs.def: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	$(call write_views,cts,$(ORFS_RESULTS)/4_cts,1)
+
+cts: $(BUILD)/cts/grasse_prs.def
+
+# ROUTING
+ROUTE_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/config.mk
+$(STAMPS)/route.sum: $(BUILD)/cts/grasse_prs.def FORCE
+	$(call checksum,$@,$(ROUTE_INPUTS),$(LAYOUT_DONT_USE))
+
+$(BUILD)/route/grasse_prs.def: $(STAMPS)/route.sum
+	$(ORFS) do-route
+	$(call write_views,route,$(ORFS_RESULTS)/5_route,1)
+
+route: $(BUILD)/route/grasse_prs.def
+
+# FINISH
+FINISH_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/hooks/pre_final_report.tcl
+$(STAMPS)/finish.sum: $(BUILD)/route/grasse_prs.def FORCE
+	$(call checksum,$@,$(FINISH_INPUTS),$(LAYOUT_DONT_USE))
+
+$(BUILD)/final/grasse_prs.def: $(STAMPS)/finish.sum
+	$(ORFS) do-finish do-gds
+	$(call write_views,final,$(ORFS_RESULTS)/6_final,1)
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/grasse_prs.gds
+
+finish: $(BUILD)/final/grasse_prs.def
+
+# CHECKS ON THE PLACED DESIGN
+CHECK_LIBS = $(SLOW_CELLS) $(SRAM_LIBS)
+checks: $(BUILD)/place/grasse_prs.def
+	CHECK_SDC=constraints/func.sdc bash flow/checks/run_checks.sh $(ORFS_RESULTS)/3_place.odb $(BUILD)/checks/func
+	CHECK_SDC=constraints/shift.sdc bash flow/checks/run_checks.sh $(ORFS_RESULTS)/3_place.odb $(BUILD)/checks/shift
+CHECK_SDC ?= constraints/func.sdc
+export CHECK_LIBS OPENROAD_EXE
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# EQUIV_STAGE=cts (or route, final) proves a later netlist the same way.
+EQUIV_STAGE ?= place
+equiv: $(BUILD)/$(EQUIV_STAGE)/grasse_prs.def
+	SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' SYNTH_RTL_FILES='$(abspath $(RTL_FILES))' \
+	  NUM_ENTRIES=$(NUM_ENTRIES) STAGES_DIR=$(BUILD)/synth/stages THREADS=$(THREADS) \
+	  $(call equiv_command,$(BUILD)/equiv/$(EQUIV_STAGE),$(BUILD)/$(EQUIV_STAGE)/grasse_prs.v)
+
+# SIGN-OFF
+signoff: finish
+	signoff run signoff/grasse_prs.toml --out $(BUILD)/signoff
+
+early: place
+	signoff run signoff/grasse_prs.toml --early $(BUILD)/place/grasse_prs.def
+
+ci:
+	bash .ci/run
+
+# OUTLINE
+# Synthesis at the ends and middle of the NUM_ENTRIES range, for sizing the outline.
+OUTLINE_ENTRIES ?= 8 16 24
+outline:
+	@for entries in $(OUTLINE_ENTRIES); do \
+	  mkdir -p $(BUILD)/outline/$$entries; \
+	  SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' \
+	    DESIGN_TOP=grasse_prs NUM_ENTRIES=$$entries SYNTH_SDC=constraints/func.sdc \
+	    SYNTH_RTL_FILES='$(RTL_FILES)' $(call synth_command,$(BUILD)/outline/$$entries) || exit 1; \
+	done
+	$(PYTHON) flow/size_outline.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  $(foreach entries,$(OUTLINE_ENTRIES),$(entries)=$(BUILD)/outline/$(entries)/cells.rpt) \
+	  $(if $(wildcard $(BUILD)/place/grasse_prs.v),--placed $(NUM_ENTRIES)=$(BUILD)/place/grasse_prs.v)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
+	  $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/checks $(BUILD)/equiv $(BUILD)/outline
+
+# Each placed check must fail once on a bad input.
+FAULT_DIR = $(BUILD)/checks_faults
+check-faults: $(BUILD)/place/grasse_prs.def
+	FAULT_DIR=$(FAULT_DIR) STAGE_ODB=$(ORFS_RESULTS)/3_place.odb CHECK_SDC=$(CHECK_SDC) \
+	  $(OPENROAD_EXE) -exit -no_init flow/checks/fault_inputs.tcl > $(FAULT_DIR).log 2>&1
+	@for fault in wrong_name.sdc unconstrained.sdc macro_overlap.odb supply_open.odb; do \
+	  case $$fault in \
+	    *.sdc) odb=$(ORFS_RESULTS)/3_place.odb; sdc=$(FAULT_DIR)/$$fault ;; \
+	    *.odb) odb=$(FAULT_DIR)/$$fault; sdc=$(CHECK_SDC) ;; \
+	  esac; \
+	  if CHECK_SDC=$$sdc bash flow/checks/run_checks.sh $$odb $(FAULT_DIR)/$${fault%.*} > $(FAULT_DIR)/$${fault%.*}.log 2>&1; then \
+	    echo "check-faults: $$fault was not caught"; exit 1; \
+	  else \
+	    echo "check-faults: $$fault caught: $$(grep -m1 'CHECK FAIL' $(FAULT_DIR)/$${fault%.*}.log)"; \
+	  fi; \
+	done
+
+# PICTURES
+# The router draws no pictures, so OpenROAD draws them from each stage's DEF.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_256x32.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+images:
+	@for stage in floorplan place cts route final; do \
+	  if [ -f $(BUILD)/$$stage/grasse_prs.def ]; then \
+	    QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$(BUILD)/$$stage/grasse_prs.def \
+	      IMAGE_PNG=$(BUILD)/$$stage/grasse_prs.png openroad -exit -no_init flow/save_image.tcl \
+	      > $(BUILD)/$$stage/image.log 2>&1 && test -s $(BUILD)/$$stage/grasse_prs.png \
+	      || { tail -5 $(BUILD)/$$stage/image.log; exit 1; }; \
+	    echo "$(BUILD)/$$stage/grasse_prs.png"; \
+	  fi; \
+	done
+
+# The sign-off feed points follow the mesh of the final layout.
+power-sources: $(BUILD)/final/grasse_prs.def
+	$(PYTHON) flow/power_sources.py $(BUILD)/final/grasse_prs.def signoff/grasse_prs.toml

@@ -1,0 +1,38 @@
+# CLOCKS
+# Times in ps and loads in fF, the units of the kit's cells.
+create_clock -name clk -period 5000 [get_ports clk]
+
+# test_mode holds the AXI clock gate open, so the AXI registers shift on every core edge.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 \
+  [get_pins u_clk_div.u_gate.u_icg/GCLK]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry twice the margin of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# TEST CONTROLS
+# Shift: every flop takes its scan input, and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORTS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+set_input_delay {*}$core_clock -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core_clock -max 2500 [all_inputs -no_clocks]
+set_output_delay {*}$core_clock -min 0 [all_outputs]
+set_output_delay {*}$core_clock -max 2500 [all_outputs]

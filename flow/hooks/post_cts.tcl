@@ -1,0 +1,100 @@
+# SRAM CLOCK PINS
+# Each SRAM is hung on the leaf of the register tree nearest its clock pin.
+# Only leaves that trace back through buffers alone to the SRAM's own clock
+# source qualify, never a leaf behind a clock gate.
+set block [ord::get_db_block]
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "cell [$inst getName]"
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "cell [$inst getName]"
+    }
+    set net [$input getNet]
+  }
+  return "deep [$net getName]"
+}
+
+proc tree_leaves {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match BUF* $master_name] || ![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set drives_flops 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+          set drives_flops 1
+          break
+        }
+      }
+      if {$drives_flops} {
+        lappend leaves [list $inst [$iterm getNet]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaves [tree_leaves $block]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst old_net_name
+  set old_net [$block findNet $old_net_name]
+  set source [clock_source $old_net]
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf buffer net
+    if {[clock_source $net] ne $source} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    # No buffered leaf of that source: back on the net that it came from
+    set best $old_net
+  }
+  $clock_pin connect $best
+  puts "Clock tree: [$inst getName] on [$best getName]"
+}
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

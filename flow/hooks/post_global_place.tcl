@@ -1,0 +1,182 @@
+# SCAN STITCH
+# The scan flops are cut by x into one strip for each chain, of equal length.
+# Each strip is walked south over every other flop by height and back north
+# over the rest, so that head and tail are its two northernmost flops, near
+# the scan pins on the north edge.
+# SDFH has only QN, so every stage inverts the shifted data.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 16
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan stitch: $flop_count scan flops for $chain_count chains"
+}
+
+proc scan_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  return $bterm
+}
+
+# Ports sorted by x, so that strip i meets the i-th pin pair from the west
+set in_ports {}
+set out_ports {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  set in_bterm [scan_port $block "scan_in\[$i\]"]
+  set out_bterm [scan_port $block "scan_out\[$i\]"]
+  lappend in_ports [list $in_bterm [[[lindex [$in_bterm getBPins] 0] getBBox] xMin]]
+  lappend out_ports [list $out_bterm [[[lindex [$out_bterm getBPins] 0] getBBox] xMin]]
+}
+set in_ports [lsort -integer -index 1 $in_ports]
+set out_ports [lsort -integer -index 1 $out_ports]
+
+set by_x [lsort -integer -index 1 $flops]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set lengths {}
+
+set strips {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {($chain * $flop_count) / $chain_count}]
+  set last [expr {(($chain + 1) * $flop_count) / $chain_count - 1}]
+  lappend strips [lrange $by_x $first $last]
+}
+
+# A strip with no flops in the northern sixth of the core (beside a macro in
+# a corner) trades its two flops nearest the next strip for that strip's two
+# nearest northern ones, so that its ends still lie near the pins.
+set core [$block getCoreArea]
+set north_limit [expr {[$core yMax] - ([$core yMax] - [$core yMin]) / 6}]
+proc northern {strip limit} {
+  set found {}
+  foreach flop $strip {
+    if {[lindex $flop 2] >= $limit} {
+      lappend found $flop
+    }
+  }
+  return $found
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set strip [lindex $strips $chain]
+  if {[llength [northern $strip $north_limit]] >= 2} {
+    continue
+  }
+  set other [expr {$chain == 0 ? 1 : $chain - 1}]
+  set donor [lindex $strips $other]
+  set offered [lsort -integer -index 1 [northern $donor $north_limit]]
+  if {[llength $offered] < 4} {
+    error "scan stitch: no northern flops near strip $chain"
+  }
+  set offered [expr {$other < $chain ? [lrange $offered end-1 end] : [lrange $offered 0 1]}]
+  set by_position [lsort -integer -index 1 $strip]
+  set returned [expr {$other < $chain ? [lrange $by_position 0 1] : [lrange $by_position end-1 end]}]
+  foreach flop $offered {
+    set donor [lsearch -all -inline -not -exact $donor $flop]
+  }
+  foreach flop $returned {
+    set strip [lsearch -all -inline -not -exact $strip $flop]
+  }
+  lset strips $other [concat $donor $returned]
+  lset strips $chain [concat $strip $offered]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set strip [lindex $strips $chain]
+  set down {}
+  set up {}
+  foreach {even odd} [lsort -integer -decreasing -index 2 $strip] {
+    lappend down $even
+    if {$odd ne ""} {
+      set up [linsert $up 0 $odd]
+    }
+  }
+  set order [concat $down $up]
+  lappend lengths [llength $order]
+
+  # Head: scan_in drives the first flop's SI
+  set in_bterm [lindex $in_ports $chain 0]
+  set in_net [$in_bterm getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block [$in_bterm getName]]
+    $in_bterm connect $in_net
+  }
+  set previous_net $in_net
+
+  # The slice registers are dont-touch: lifted for the scan pins alone
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set qn_net [[$inst findITerm QN] getNet]
+    if {$qn_net eq "NULL"} {
+      set qn_net [odb::dbNet_create $block "scan_qn_[$inst getName]"]
+      [$inst findITerm QN] connect $qn_net
+    }
+    $inst setDoNotTouch $fixed
+    set previous_net $qn_net
+  }
+
+  # Tail: a buffer from the last QN to scan_out, in place of the constant driver
+  set out_bterm [lindex $out_ports $chain 0]
+  set out_net [$out_bterm getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set spare 1
+      foreach other [$driver getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set spare 0
+        }
+      }
+      if {$spare} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  if {[$previous_net isDoNotTouch]} {
+    error "scan stitch: the tail net [$previous_net getName] is dont-touch"
+  }
+  set tail_buffer [odb::dbInst_create $block $buffer_master "scan_tail_buffer_$chain"]
+  lassign [[lindex $order end 0] getLocation] tail_x tail_y
+  $tail_buffer setLocation $tail_x $tail_y
+  $tail_buffer setPlacementStatus PLACED
+  [$tail_buffer findITerm A] connect $previous_net
+  [$tail_buffer findITerm Y] connect $out_net
+}
+
+# Remove constant drivers and ties that fed the old scan outputs
+foreach pass {buffers ties} {
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match TIE* $master_name] && ![string match BUF* $master_name]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    odb::dbInst_destroy $inst
+  }
+}
+}
+
+global_connect
+puts "Scan stitch: $flop_count flops in $chain_count chains of [lsort -integer -unique $lengths] flops"
