@@ -500,7 +500,7 @@ class Block:
     the testbench should match results by (ENTRY, START_SLOT).
 
     Choices where the specification is open:
-    a missed result carries the context's PARTIAL flag as it stood; a second
+    a missed result is always partial, since its last symbol never came; a second
     doorbell for the slot a context already holds leaves that context as it
     is; several open contexts that match one tag give the lowest-numbered;
     an abandoned symbol still counts as accepted for the in-order rule;
@@ -762,7 +762,7 @@ class Block:
         if ctx.in_flight:
             return
         if ctx.state == "missed":
-            word = result_word(0, 0, 0, ctx.entry, ctx.index, ctx.partial, True, ctx.s0)
+            word = result_word(0, 0, 0, ctx.entry, ctx.index, True, True, ctx.s0)
         elif ctx.state == "closing":
             if ctx.acc is None:
                 word = result_word(0, 0, 0, ctx.entry, ctx.index, True, False, ctx.s0)

@@ -596,7 +596,7 @@ def sched_deadline_wrap():
         block.beat(pm.make_tag(False, 0, 0, 0), res4)
     results = fields_of(block)
     expect(len(results) == 1 and results[0]["missed"] and results[0]["peak_power"] == 0, "missed result after the symbol")
-    expect(not results[0]["partial"], "PARTIAL of a missed result is the context's own flag")
+    expect(results[0]["partial"], "a missed result is always partial")
     expect(block.read(pm.STATUS)[0] == 0, "context free")
 
 
@@ -870,7 +870,7 @@ MUTANTS = [
     ("opened late not partial", "ctx.partial = cand.d > 0", "ctx.partial = False"),
     ("skipped symbol not partial", "        if symbol != expected:\n            ctx.partial = True", "        if False:\n            ctx.partial = True"),
     ("tag slot bits", "and ctx.slot & 0x3F == slot6", "and ctx.slot & 0x7F == slot6"),
-    ("missed flag lost", "ctx.partial, True, ctx.s0)", "ctx.partial, False, ctx.s0)"),
+    ("missed flag lost", "True, True, ctx.s0)", "True, False, ctx.s0)"),
     ("missed reports at once", "        if ctx.in_flight:\n            return\n        if ctx.state == \"missed\":", "        if ctx.in_flight and ctx.state != \"missed\":\n            return\n        if ctx.state == \"missed\":"),
     ("move keeps symbols", "        ctx.slot = n\n        ctx.last_symbol = None", "        ctx.slot = n"),
     ("accumulator skips first write", "    if acc is None:\n        return list(powers)", "    if acc is None:\n        acc = [1] * len(powers)"),
