@@ -115,6 +115,19 @@ twiddle RAM in place of an issue.
 Result delay
 ------------
 
-``RESULT_DELAY``, the cycles from a context's last accumulator write to
-``res_valid`` without contention, is fixed by the scan: see
-``prs_peak_detect``.
+``RESULT_DELAY`` is 74 cycles: from the rising edge at which the
+accumulator writes a context's last word to the edge after which
+``res_valid`` is high, with the queue empty and no other scan running.
+
+=====================================  ======
+Step                                   Cycles
+=====================================  ======
+last write to ``sym_done``             1
+``sym_done`` to ``scan_start``         1
+peak pass, 32 reads and 2 to settle    34
+first-path pass, 32 reads, pipeline    37
+``scan_done`` to ``res_valid``         1
+=====================================  ======
+
+The bench takes ``latency_cycles`` as the time from the first accepted
+beat to ``res_valid`` less this number.

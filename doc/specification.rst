@@ -282,7 +282,7 @@ Bits     Name         Meaning
 36:32    ENTRY        resource-table entry
 39:37    CONTEXT      accumulator slot that held the occasion
 40       PARTIAL      a repetition or symbol is missing
-41       MISSED       the deadline passed; bits 31:0 are zero
+41       MISSED       the deadline passed; bits 31:0 are zero, PARTIAL set
 46:42    (zero)
 63:47    START_SLOT   slot ``s0`` of the occasion
 =======  ===========  =====================================================

@@ -1,0 +1,147 @@
+grasse_prs design review
+========================
+
+The plan was read against the statement of work by readings that took no
+part in writing it: ordinary operation, limits and mode changes, and
+budgets. Each finding below was shown with a concrete failing case and the
+plan was fixed as stated. A second reading of the plan and the requirements
+gave cases R2-1 to R2-4. A finding stays open until the test or run named
+beside it exists and passes; the status column says where it stands.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A job queue in priority order meets REs in air time: a low-priority
+       resource whose symbols come first stalls the stream for good or
+       loses its slot.
+     - Priority and deadline decide only which occasions survive. The intake
+       finds each symbol's context by its tag, so the stream order is free.
+     - Bench: priority order against symbol order, and the interleaved pair
+       A2 A3 B3 A4 B4 A5, with a watchdog on ``re_ready``.
+   * - DR-2
+     - serious
+     - Pass 5 was budgeted at depth 8 although power, the accumulator read
+       and the write follow the tap. Two added butterfly stages break 1,600
+       cycles.
+     - Pass-5 depth 12, each group's word read while its first tap is in
+       flight. Margin 8 cycles; capture and crossbar merge first if timing
+       needs a stage.
+     - Bench figure ``latency_cycles`` on one full symbol at window start 0
+       and 200; the spec's depth table against the RTL.
+   * - DR-3
+     - serious
+     - A slot freed only at the resource's last symbol leaks when that
+       symbol is dropped or never sent; after eight leaks every occasion is
+       dropped.
+     - A context closes at its last repetition, accepted or dropped. A
+       passed deadline closes it as missed. The first accumulated symbol
+       writes without reading.
+     - Bench: eight resources lose their last repetition, then a ninth is
+       reported; a withheld symbol frees its slot at the deadline; a dropped
+       first repetition gives the model's sums.
+   * - DR-4
+     - serious
+     - A core reset that clears the pass-through loses the neighbour's beats
+       while ``pt_in``, which has no ready, accepts them.
+     - The pass-through has no reset and loads every cycle.
+     - Bench: ``rst_n`` pulsed while ``pt_in`` streams a counter;
+       ``pt_out`` equals ``pt_in`` two cycles later in every cycle.
+   * - DR-5
+     - serious
+     - Countdown counters cleared by ``rst_n`` shift every later occasion,
+       and so does a skipped doorbell.
+     - Occasions are computed from the doorbell's absolute slot number alone
+       by a shared sequential remainder unit.
+     - Bench: core reset mid-traffic with a doorbell in the first AXI cycle
+       after it; a skipped doorbell.
+   * - DR-6
+     - serious
+     - In-flight occasions that read their fields through the entry break
+       when an AXI reset clears it or firmware rewrites it.
+     - Each context copies every field it needs at selection; tags match
+       contexts, not entries.
+     - Bench: AXI reset mid-occasion; entry rewritten after the reset;
+       window start of an in-flight entry rewritten.
+   * - DR-7
+     - serious
+     - Slice columns between two bank rows had 107 rows for a 128-bit stage
+       and too little area for the datapath.
+     - Banks in two south-flush column pairs, datapath region D of 46 x 88 um
+       (326 rows) beside them, a region budget.
+     - Slice placement with check_placement, and the slice-site check in
+       CI reporting rows used against rows available.
+   * - DR-8
+     - moderate
+     - Drop counters and interrupt status in the AXI domain miss events on
+       core edges that are not AXI edges.
+     - Counters and status are core-domain levels that AXI reads sample;
+       ``irq`` is an AXI-domain register.
+     - Bench: drops on consecutive selection cycles and results in each
+       ``aclken`` phase, exact counts and ``irq``.
+   * - DR-9
+     - moderate
+     - "Same layer and a shared symbol" drops five of six comb-6 resources
+       that share no RE.
+     - Overlap needs the same layer, a shared symbol and a shared
+       subcarrier.
+     - Bench: six comb-6 resources at offsets 0 to 5 all reported; two
+       layers on the same symbols.
+   * - DR-10
+     - moderate
+     - Choosing ``NUM_ENTRIES`` after sizing the outline moves the starting
+       utilization to 50 or 55%.
+     - ``NUM_ENTRIES`` from the trial synthesis first, then the outline,
+       then freeze.
+     - Floorplan check of 53% on the frozen outline.
+   * - DR-11
+     - moderate
+     - ``clk`` at the middle of the north edge sat over the bank row and
+       outside the north pin range.
+     - North edge over standard cells, ``clk`` near x 94.
+     - Pin-side check; port-register skew within 30 ps of the mean at SS
+       and FF.
+   * - R2-1
+     - serious
+     - A context freed at its deadline while a symbol is still in the IFFT
+       is reallocated, and the old symbol's taps land in the new occasion's
+       first sums.
+     - A missed or closing context drains: it takes no new symbol, its
+       symbols still in flight are discarded (missed) or accumulated
+       (closing), and it is freed only when none is left.
+     - Bench: a context missed while its symbol is in the IFFT, then a new
+       occasion in that slot, whose result equals the model's.
+   * - R2-2
+     - serious
+     - After a core reset in mid-symbol the intake takes a middle beat as a
+       symbol's first and stays misaligned.
+     - The tag carries a FIRST flag. A symbol starts only on it, other beats
+       outside a symbol are discarded, and a new FIRST abandons a short
+       symbol.
+     - Bench: core reset mid-symbol; beats are discarded until a flagged
+       one; abandon counted.
+   * - R2-3
+     - serious
+     - Slot numbers wrap (20,480 at 30 kHz); deadlines never pass and
+       occasions move.
+     - Slots count modulo 10,240 x 2^mu, which every PRS period divides;
+       differences and deadlines are modular.
+     - Bench: period 20 and a deadline across the wrap; model self-check.
+   * - R2-4
+     - moderate
+     - A context opened part-way through an occasion either waits for
+       repetitions that never come or reports half the power as complete.
+     - A context closes at repetition ``R - 1`` by index, and the result is
+       partial whenever a repetition or symbol is missing.
+     - Bench: first repetition dropped; partial result at the last
+       repetition.
