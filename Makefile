@@ -5,7 +5,8 @@ TOOLS_DIR   := $(DESIGN_ROOT)/tools
 
 include tools/tools.mk
 
-NUM_ENTRIES ?= 16
+NUM_ENTRIES ?= 24
+SYNTH_SETUP_MARGIN ?= 120
 PYTHON      ?= python3
 
 # SOURCES
@@ -71,12 +72,12 @@ all: finish
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
 $(STAMPS)/synth.sum: FORCE
-	$(call checksum,$@,$(SYNTH_INPUTS),$(NUM_ENTRIES) $(SLOW_CELLS) $(SRAM_LIBS) $(SYNTH_EXE))
+	$(call checksum,$@,$(SYNTH_INPUTS),$(NUM_ENTRIES) $(SYNTH_SETUP_MARGIN) $(SLOW_CELLS) $(SRAM_LIBS) $(SYNTH_EXE))
 
 $(BUILD)/synth/grasse_prs.v: $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' \
-	  DESIGN_TOP=grasse_prs NUM_ENTRIES=$(NUM_ENTRIES) SYNTH_SDC=constraints/func.sdc \
+	  DESIGN_TOP=grasse_prs NUM_ENTRIES=$(NUM_ENTRIES) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SDC=constraints/func.sdc \
 	  SYNTH_RTL_FILES='$(RTL_FILES)' $(call synth_command,$(BUILD)/synth) \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	$(PYTHON) flow/vt_share.py $(BUILD)/synth/cells.rpt | tee $(BUILD)/synth/vt_share.txt
@@ -177,7 +178,7 @@ outline:
 	@for entries in $(OUTLINE_ENTRIES); do \
 	  mkdir -p $(BUILD)/outline/$$entries; \
 	  SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' \
-	    DESIGN_TOP=grasse_prs NUM_ENTRIES=$$entries SYNTH_SDC=constraints/func.sdc \
+	    DESIGN_TOP=grasse_prs NUM_ENTRIES=$$entries SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SDC=constraints/func.sdc \
 	    SYNTH_RTL_FILES='$(RTL_FILES)' $(call synth_command,$(BUILD)/outline/$$entries) || exit 1; \
 	done
 	$(PYTHON) flow/size_outline.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \

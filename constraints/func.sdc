@@ -24,6 +24,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Their setup belongs to the shift mode at 5 ns, so the flow does not repair it at 941 ps.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # PORT ELECTRICALS

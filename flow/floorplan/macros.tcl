@@ -76,7 +76,12 @@ lassign [fp::region datapath] - - datapath_x1
 fp::place_macro $twiddle [fp::snap $datapath_x1 $site $core_x0] $core_y0 R0
 
 set accumulator_x [fp::snap_down [expr {$core_x1 - $wide_width}] $site $core_x0]
-set accumulator_y [expr {$core_y1 - $wide_height}]
+# Its pins must sit on the M4 tracks, so its foot is snapped down to the track
+# grid. The sliver left above it is thinner than a row, so no cell lands there.
+set m4_grid [[fp::block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set m4_origin [fp::um [lindex [$m4_grid getGridY] 0]]
+set m4_pitch [expr {[fp::um [lindex [$m4_grid getGridY] 1]] - $m4_origin}]
+set accumulator_y [fp::snap_down [expr {$core_y1 - $wide_height}] $m4_pitch $m4_origin]
 fp::place_macro $accumulator $accumulator_x $accumulator_y R0
 
 # MARGINS
@@ -95,7 +100,7 @@ foreach inst [fp::macros] {
       set above [expr {min($above, $oy0 - $my1)}]
     }
   }
-  if {$above > 1e-6 && $above < $fp::min_row_run} {
+  if {$above >= [fp::row_height] && $above < $fp::min_row_run} {
     puts [format "fp: error only %.2f um of rows above %s" $above [$inst getName]]
     incr failures
   }

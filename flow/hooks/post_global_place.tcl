@@ -70,12 +70,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength [northern $strip $north_limit]] >= 2} {
     continue
   }
-  set other [expr {$chain == 0 ? 1 : $chain - 1}]
+  # The nearest strip, west first, that can spare two northern flops
+  set other -1
+  for {set distance 1} {$distance < $chain_count && $other < 0} {incr distance} {
+    foreach candidate [list [expr {$chain - $distance}] [expr {$chain + $distance}]] {
+      if {$other < 0 && $candidate >= 0 && $candidate < $chain_count
+          && [llength [northern [lindex $strips $candidate] $north_limit]] >= 4} {
+        set other $candidate
+      }
+    }
+  }
+  if {$other < 0} {
+    error "scan stitch: no northern flops to spare for strip $chain"
+  }
   set donor [lindex $strips $other]
   set offered [lsort -integer -index 1 [northern $donor $north_limit]]
-  if {[llength $offered] < 4} {
-    error "scan stitch: no northern flops near strip $chain"
-  }
   set offered [expr {$other < $chain ? [lrange $offered end-1 end] : [lrange $offered 0 1]}]
   set by_position [lsort -integer -index 1 $strip]
   set returned [expr {$other < $chain ? [lrange $by_position 0 1] : [lrange $by_position end-1 end]}]
