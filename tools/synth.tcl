@@ -17,6 +17,8 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 # DFFHQx4 has no scan twin, so every flop is a DFFHQN that the scan swap turns into an SDFH.
 # Sequential cells and clock gates stay LVT.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*DC_*}
+# Full-adder cells chain into slow ripple carries in the placed datapath.
+set_dont_use {FAx1_ASAP7*}
 set_dont_use {DFF*_SL DHL*_SL DLL*_SL ICG*_SL SDF*_SL}
 if {[info exists ::env(SYNTH_EXTRA_DONT_USE)] && $::env(SYNTH_EXTRA_DONT_USE) ne ""} {
   set_dont_use $::env(SYNTH_EXTRA_DONT_USE)
@@ -35,6 +37,11 @@ set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
 read_rtl -top $::env(DESIGN_TOP) -parameter NUM_ENTRIES=$::env(NUM_ENTRIES) {*}$::env(SYNTH_RTL_FILES)
 link_design
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Synthesis is held to a tighter setup than sign-off. Its wire estimate missed
+# the placed datapath adders by about 120 ps (scan cells, wires and repair),
+# and with the true margin it built them as ripple chains.
+set_clock_uncertainty -setup [expr {28 + $::env(SYNTH_SETUP_MARGIN)}] [all_clocks]
 
 synthesize -stages $out_dir/stages
 
