@@ -5,8 +5,9 @@ The plan was read against the statement of work by readings that took no
 part in writing it: ordinary operation, limits and mode changes, and
 budgets. Each finding below was shown with a concrete failing case and the
 plan was fixed as stated. A second reading of the plan and the requirements
-gave cases R2-1 to R2-4. A finding stays open until the test or run named
-beside it exists and passes; the status column says where it stands.
+gave cases R2-1 to R2-4, which were settled in the specification before the
+RTL was written. A finding stays open until the test or run named beside it
+exists and passes. The status list below the table says where each stands.
 
 Findings
 --------
@@ -145,3 +146,28 @@ Findings
        partial whenever a repetition or symbol is missing.
      - Bench: first repetition dropped; partial result at the last
        repetition.
+
+Status
+------
+
+Bench runs are those of ``tb/README.rst``; all ten pass under sign-off's
+bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
+
+- DR-1: closed by the ``priority`` run.
+- DR-2: closed by ``latency`` and ``workload``: ``latency_cycles`` 1,587,
+  ``symbol_cycles`` 1,316, both against 1,600.
+- DR-3: closed by ``repetitions`` and ``slot_wrap``.
+- DR-4, DR-5, R2-2: closed by ``core_reset``.
+- DR-6: closed by ``axi_reset``.
+- DR-7: the slice columns fit (rows used against 339 available for every
+  column) and stay on their sites at placement (floorplan check, run P3 in
+  ``runs/trial_placement.rst``). The check after routing is still open.
+- DR-8: closed by ``irq_counters``.
+- DR-9: closed by ``priority``.
+- DR-10: NUM_ENTRIES was fixed at 24 before the outline was sized. The
+  frozen-outline check of 53% is open until RTL freeze.
+- DR-11: the pin-side check passes at placement. The port-register skew at
+  SS and FF is open until the clock tree is signed off.
+- R2-1, R2-3: closed by ``slot_wrap`` (a context missed while its symbol is
+  in the IFFT; slot and deadline across the wrap).
+- R2-4: closed by ``repetitions``.

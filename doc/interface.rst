@@ -90,11 +90,15 @@ ENTRY_W3[e]        0x10C   RW      AXI     entry e word 3
 DROP_COUNT[e]      0x400   RO      core    [15:0] drops of entry e, saturating, at 0x400 + 4e
 =================  ======  ======  ======  ==============================================
 
-Bits not listed read as zero and are not written. Counters and interrupt
-status are cleared by a core reset only.
+Bits not listed read as zero and are not written. A write to a read-only
+register is refused with SLVERR. Counters and interrupt status are cleared
+by a core reset only. Reads of ``DOORBELL`` and ``TW_DATA2`` return AXI
+registers, so they complete with OKAY during a core reset; only their
+writes need the core.
 
 - ``CONTROL``: a write while any entry is valid is refused with SLVERR.
-- ``DOORBELL``: a write starts an evaluation for that slot. It is refused
+- ``DOORBELL``: a write starts an evaluation for the slot in bits 16:0
+  (bits 31:17 are ignored). It is refused
   with SLVERR, and nothing starts, while the core is in reset, while an
   evaluation runs, or when the slot is ``SLOTS`` or more.
 - ``IRQ_STATUS``: writing 1 to a bit clears it; an event in the same cycle
@@ -131,8 +135,10 @@ W3     31:22    WINDOW_START  0 to 1,023
 =====  =======  ============  ============================================
 
 The write rules of ``doc/specification.rst`` (Resource entries) apply: W0
-with VALID set is checked against every field, and W1 to W3 are writable only
-while VALID is clear. ``s_axi_aresetn`` clears every entry to zero.
+with VALID set is checked against every field, also when the entry is
+already valid, W0 with VALID clear is stored unchecked, and W1 to W3 are
+writable only while VALID is clear. A write held during an evaluation is
+held even when it will be refused. ``s_axi_aresetn`` clears every entry to zero.
 
 RE tag and result word
 ----------------------

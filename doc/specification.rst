@@ -100,9 +100,10 @@ different layers never do.
 Evaluation
 ----------
 
-A doorbell starts an evaluation, which takes about
-``24 x NUM_ENTRIES + NUM_ENTRIES^2`` cycles. While it runs, ``re_ready`` is
-low and ``STATUS.EVAL_BUSY`` is set. Its steps, in order:
+A doorbell starts an evaluation. With ``C`` candidates among ``N`` entries
+it takes about ``38 + 19N + (C + 1)(N + 2) + 5C`` cycles, 1,264 with every
+one of 24 entries a candidate. While it runs, ``re_ready`` is low and
+``STATUS.EVAL_BUSY`` is set. Its steps, in order:
 
 1. Every open context whose deadline slot is earlier than ``n`` is closed as
    missed. ``MISS_COUNT`` counts it and ``IRQ_STATUS.MISS`` is set.
@@ -126,9 +127,11 @@ low and ``STATUS.EVAL_BUSY`` is set. Its steps, in order:
 
 4. ``IRQ_STATUS.EVAL_DONE`` is set and ``re_ready`` may rise again.
 
-An evaluation that sees the AXI domain in reset at any point stops there: no
-context is allocated or moved and no drop is counted for that doorbell.
-Step 1 has then already taken place.
+An evaluation that sees the AXI domain in reset stops at that point. What
+it has already decided stands (step 1 always completes), nothing further is
+allocated, moved or dropped, and ``IRQ_STATUS.EVAL_DONE`` is not set. A
+second doorbell for the slot that a context already holds leaves that
+context as it is.
 
 Occasion contexts
 -----------------
@@ -136,11 +139,15 @@ Occasion contexts
 There are eight contexts, one for each accumulator slot. A context is free,
 open, closing or missed.
 
-- Open: it accepts symbols. For each repetition, a symbol is accepted when
+- Open: it accepts symbols. Only open contexts are matched to candidates
+  and checked against their deadline; a closing context drains whatever
+  its deadline. For each repetition, a symbol is accepted when
   its tag names the context's entry, the low six bits of the context's
   current slot and a symbol in ``[l0, l0 + L)`` that is later than every
   symbol already accepted in that repetition. Symbols must arrive in order
-  within a repetition; a symbol that repeats or goes back is discarded.
+  within a repetition; a symbol that repeats or goes back is discarded, and
+  an abandoned symbol counts as accepted for this rule. Where two open
+  contexts would accept one beat, the lower-numbered one takes it.
 - The result is marked partial whenever a repetition or a symbol of the
   occasion is missing, dropped or abandoned, including repetitions before
   the one that opened the context.
