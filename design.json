@@ -56,7 +56,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=registers"
+      "+test=priority",
+      "+test=repetitions",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=irq_counters",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=slot_wrap",
+      "+test=entries",
+      "+test=low_bits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -229,6 +229,21 @@ class Case:
         self.send(self.symbol_beats(index, slot, symbol, **options), flags, group, gap, burst,
                   seed=(7 * index + symbol + slot) & 0xFFFF)
 
+    def send_points(self, index, slot, symbol, points):
+        """One symbol whose correlator outputs are exactly points, which must fit the RE range."""
+        e = self.fields[index]
+        ns = slot % prs.slots_per_frame(self.mu)
+        bits = prs.gold(prs.c_init(e.sequence_id, ns, symbol), 2 * len(points))
+        res = []
+        for m, (zi, zq) in enumerate(points):
+            a = 1 - 2 * bits[2 * m]
+            b = 1 - 2 * bits[2 * m + 1]
+            res.append((zi * a - zq * b, zi * b + zq * a))
+        assert all(-32768 <= part <= 32767 for re in res for part in re)
+        out = [(prs.make_tag(number == 0, index, symbol, slot), res4)
+               for number, res4 in enumerate(prs.symbol_beats(res))]
+        self.send(out, seed=(7 * index + symbol + slot) & 0xFFFF)
+
     def occasion_symbols(self, index, slot, **options):
         e = self.fields[index]
         for symbol in range(e.start_symbol, e.start_symbol + e.num_symbols):
@@ -866,8 +881,212 @@ def run_slot_wrap():
     return case
 
 
+def run_entries():
+    """Every entry of the table with its own field values, through the AXI port and the scheduler."""
+    case = prepare("entries")
+
+    # distinct fields in all 24 entries; group g rings at slot 3 + g
+    def fields(index):
+        group, place = divmod(index, 8)
+        length = (3 + place % 2) if group == 0 else 1 + (place + group) % 4
+        return entry(layer=place // 2, priority=(5 * index + 3) % 16, comb=4, comb_offset=2 * (place % 2),
+                     start_symbol=(place + 2 * group) % 5, num_symbols=length, prb_count=20 + 3 * index,
+                     period=40, slot_offset=3 + group, deadline=2 + (index * 7) % 9, fp_shift=index % 16,
+                     sequence_id=157 * index + 11, window_start=(293 * index + 517) % 1024)
+
+    # every stored bit at both values: complemented fields with VALID clear,
+    # then the real ones
+    for index in range(NUM_ENTRIES):
+        base = prs.ENTRY_BASE + 16 * index
+        for word, value in enumerate(prs.entry_words(fields(index))):
+            case.write(base + 4 * word, ~value & 0xFFFFFFFE)
+        for word in range(4):
+            case.read(base + 4 * word)
+    for index in range(NUM_ENTRIES):
+        case.set_entry(index, fields(index))
+    for index in range(NUM_ENTRIES):
+        for word in range(4):
+            case.read(prs.ENTRY_BASE + 16 * index + 4 * word)
+
+    # eight occasions a slot, ranked by priority into the contexts; comb 4
+    # pairs at offsets 0 and 2 share every symbol and never overlap
+    for group in range(3):
+        slot = 3 + group
+        case.doorbell(slot)
+        for index in range(8 * group, 8 * group + 8):
+            e = case.fields[index]
+            for symbol in range(e.start_symbol, e.start_symbol + e.num_symbols):
+                if group == 0 and symbol == e.start_symbol + 1:
+                    continue
+                case.symbol(index, slot, symbol)
+        case.check_status()
+
+    # the result queue fills while scans wait: four results sit in the queue
+    # and their contexts are free, the other four stay open
+    case.res_ready(2, 1000000, 10)
+    case.doorbell(43)
+    for index in range(4):
+        e = case.fields[index]
+        for symbol in range(e.start_symbol, e.start_symbol + e.num_symbols):
+            case.symbol(index, 43, symbol)
+    case.idle(400)
+    case.sync()
+    case.res_ready(0)
+    for index in range(4, 8):
+        case.occasion_symbols(index, 43)
+    case.check_status()
+
+    # priority bit 3 decides the rank of an overlapping pair
+    for index in range(NUM_ENTRIES):
+        case.disable(index)
+    for index, priority, slot in ((9, 7, 6), (17, 8, 6), (10, 8, 7), (18, 7, 7)):
+        case.set_entry(index, entry(layer=1, priority=priority, comb=4, comb_offset=1, start_symbol=4,
+                                    num_symbols=2, prb_count=30, period=40, slot_offset=slot, deadline=3,
+                                    sequence_id=900 + index, window_start=64 * (index % 16)))
+    for slot, indices in ((6, (9, 17)), (7, (10, 18))):
+        case.doorbell(slot)
+        for index in indices:
+            case.occasion_symbols(index, slot)
+    case.check_status()
+
+    # AXI reset clears every word of every entry
+    case.axi_reset(low=3)
+    for index in range(NUM_ENTRIES):
+        for word in range(4):
+            case.read(prs.ENTRY_BASE + 16 * index + 4 * word)
+    case.write(prs.IRQ_ENABLE, 0x1F)
+    return case
+
+
+# LOW-BIT PROBES
+# A probe symbol leaves passes 1 to 4 with only the four points p + 256 i
+# nonzero, because every twiddle at a multiple of 4 is unity. Pass 5 then
+# combines them with the twiddle word at k = p into one tap near full scale,
+# whose power moves with one LSB of its real part.
+UNITY = (32767, 0)
+PROBE_AMPLITUDES = (29000, 28000, 30500, 27500)
+
+
+def probe_twiddles(special):
+    words = []
+    for k in range(prs.WINDOW_TAPS):
+        word = 0
+        for index, (i, q) in enumerate(special.get(k, (UNITY, UNITY, UNITY))):
+            word |= prs.pack_iq(i, q) << (32 * index)
+        words.append(word)
+    return words
+
+
+def probe_points(p, count):
+    """IFFT inputs z(m) that leave points p + 256 i of pass 4 at about PROBE_AMPLITUDES[i]."""
+    rotations = ((1, 0), (0, -1), (-1, 0), (0, 1))  # (-j)^n
+    points = []
+    for m in range(count):
+        point = prs.rev4(m)
+        phase = sum((p >> (2 * digit) & 3) * (point >> (2 * digit) & 3) for digit in range(4)) % 4
+        amplitude = PROBE_AMPLITUDES[point >> 8]
+        points.append((amplitude * rotations[phase][0], amplitude * rotations[phase][1]))
+    return points
+
+
+def first_passes(points, table):
+    """Points after passes 1 to 4, by address, with the model's butterfly."""
+    count = len(points)
+    values = [(0, 0)] * prs.FFT_SIZE
+    for m, value in enumerate(points):
+        values[prs.rev4(m)] = value
+    for stage in range(1, 5):
+        for addresses, k in prs.butterflies(stage):
+            operands = [(0, 0) if stage == 1 and prs.rev4(a) >= count else values[a] for a in addresses]
+            for address, value in zip(addresses, prs.radix4(operands, table[k])):
+                values[address] = value
+    return values
+
+
+def probe_twiddle(operands, accept):
+    """The first pass-5 twiddle word near the one that adds output 1 coherently (w1 = -j, w2 = -1, w3 = +j)."""
+    for step2 in range(2000):
+        for step3 in range(400):
+            twiddle = (0, -32767, -32767 + step2, 0, 0, 32767 - step3)
+            if accept(operands, twiddle):
+                return twiddle
+    raise RuntimeError("no probe twiddle found")
+
+
+def rounds_up_by(value, margin):
+    """value / 2^17 rounds up, and would round down if value were margin smaller."""
+    remainder = value & 0x1FFFF
+    return 0x10000 < remainder <= 0x10000 + margin
+
+
+def tap_power(value):
+    return (value[0] ** 2 + value[1] ** 2) >> 16
+
+
+def probe_terms(operands, twiddle):
+    (x0r, x0i), (x1r, x1i), (x2r, x2i), (x3r, x3i) = operands
+    w1r, w1i, w2r, w2i, w3r, w3i = twiddle
+    a1i = x1r * w1i + x1i * w1r
+    a2r = x2r * w2r - x2i * w2i
+    a3i = x3r * w3i + x3i * w3r
+    y1r = (x0r << 15) - a1i - a2r + a3i
+    tap = prs.radix4(operands, twiddle)[1]
+    return x0r << 15, a2r, x3r * (w3i & 0xFF), y1r, tap
+
+
+def accept_sum_bit(operands, twiddle):
+    """The a0 - a2 partial sum has bit 6 set and the tap rounds up by at most 64."""
+    a0r, a2r, _, y1r, tap = probe_terms(operands, twiddle)
+    lower = (tap[0] - 1, tap[1])
+    return (a0r - a2r) & 64 and rounds_up_by(y1r, 64) and tap_power(tap) != tap_power(lower)
+
+
+def accept_product_bit(operands, twiddle):
+    """The low-byte product x3r (w3i mod 256) has bit 2 set and the tap rounds up by at most 4."""
+    _, _, low_product, y1r, tap = probe_terms(operands, twiddle)
+    lower = (tap[0] - 1, tap[1])
+    return low_product & 4 and rounds_up_by(y1r, 4) and tap_power(tap) != tap_power(lower)
+
+
+def run_low_bits():
+    """Taps near full scale that sit just above a rounding tie of their last butterfly."""
+    case = Case("low_bits")
+    count = prs.n_re(entry())
+    unity_table = [UNITY * 3] * prs.WINDOW_TAPS
+    special = {}
+    probes = []
+    for p, accept in ((1, accept_sum_bit), (2, accept_product_bit)):
+        points = probe_points(p, count)
+        after = first_passes(points, unity_table)
+        operands = [after[p + 256 * i] for i in range(4)]
+        twiddle = probe_twiddle(operands, accept)
+        special[p] = (twiddle[0:2], twiddle[2:4], twiddle[4:6])
+        probes.append(points)
+    case.load_twiddles(probe_twiddles(special))
+    case.write(prs.IRQ_ENABLE, 0x1F)
+
+    for index in range(len(probes)):
+        case.set_entry(index, entry(layer=index, start_symbol=3, slot_offset=9, period=20, sequence_id=1700 + index,
+                                    window_start=200, fp_shift=2))
+    case.doorbell(9)
+    for index, points in enumerate(probes):
+        case.send_points(index, 9, 3, points)
+    case.check_status()
+
+    # the same probes accumulated over two repetitions
+    for index in range(2):
+        case.set_entry(index + 2, entry(layer=index, repetitions=2, start_symbol=5, slot_offset=29, period=40,
+                                        deadline=3, sequence_id=1800 + index, window_start=200, fp_shift=1))
+    for slot in (29, 30):
+        case.doorbell(slot)
+        for index, points in enumerate(probes):
+            case.send_points(index + 2, slot, 5, points)
+    case.check_status()
+    return case
+
+
 RUNS = [run_workload, run_latency, run_priority, run_repetitions, run_core_reset, run_axi_reset,
-        run_irq_counters, run_backpressure, run_registers, run_slot_wrap]
+        run_irq_counters, run_backpressure, run_registers, run_slot_wrap, run_entries, run_low_bits]
 
 
 def main():
