@@ -17,3 +17,7 @@ ORFS_TOOL_VARS  = TOOL_SETUP_TCL=$(TOOLS_DIR)/laypnr_setup.tcl
 # EQUIVALENCE
 # $(1): work folder, $(2): netlist to prove against the RTL
 equiv_command = bash $(TOOLS_DIR)/eqcheck/run.sh $(1) $(2)
+
+# FOUR-STATE RESET CHECK
+# $(1): work folder
+xcheck_command = sh $(TOOLS_DIR)/poppy/xcheck.sh --out $(1)
