@@ -28,6 +28,7 @@ SLOW_CELLS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.
                 OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
                 $(KIT_LIBS)/asap7sc7p5t_$(group)))
 SRAM_LIBS  := $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram_256x128.lib
+FAST_CELLS := $(subst _SS_,_FF_,$(SLOW_CELLS))
 
 # Flops stay DFFHQN, which have a scan twin, and the scan flops may be sized.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICGx*DC*
@@ -66,7 +67,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route finish signoff early ci checks check-faults equiv outline images power-sources clean FORCE
+.PHONY: all synth floorplan place cts groute route finish signoff early ci checks check-faults equiv timing outline images power-sources clean FORCE
 all: finish
 
 # SYNTHESIS
@@ -122,13 +123,29 @@ $(BUILD)/cts/grasse_prs.def: $(STAMPS)/cts.sum
 
 cts: $(BUILD)/cts/grasse_prs.def
 
-# ROUTING
-ROUTE_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/config.mk
-$(STAMPS)/route.sum: $(BUILD)/cts/grasse_prs.def FORCE
+# GLOBAL ROUTING
+# Judged on its own before detailed routing: the congestion table and the
+# stage's slack decide whether detailed routing is worth starting.
+ORFS_LOGS := $(BUILD)/orfs/logs/asap7/grasse_prs/base
+GROUTE_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/config.mk
+$(STAMPS)/groute.sum: $(BUILD)/cts/grasse_prs.def FORCE
+	$(call checksum,$@,$(GROUTE_INPUTS),$(LAYOUT_DONT_USE))
+
+$(BUILD)/groute/congestion.txt: $(STAMPS)/groute.sum
+	mkdir -p $(BUILD)/groute
+	$(ORFS) do-5_1_grt || { grep -A12 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -13; exit 1; }
+	grep -A12 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -13 > $@.tmp && mv $@.tmp $@
+	@cat $@
+
+groute: $(BUILD)/groute/congestion.txt
+
+# DETAILED ROUTING
+ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk
+$(STAMPS)/route.sum: $(BUILD)/groute/congestion.txt FORCE
 	$(call checksum,$@,$(ROUTE_INPUTS),$(LAYOUT_DONT_USE))
 
 $(BUILD)/route/grasse_prs.def: $(STAMPS)/route.sum
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_views,route,$(ORFS_RESULTS)/5_route,1)
 
 route: $(BUILD)/route/grasse_prs.def
@@ -153,6 +170,29 @@ checks: $(BUILD)/place/grasse_prs.def
 CHECK_SDC ?= constraints/func.sdc
 export CHECK_LIBS OPENROAD_EXE
 
+# TIMING BY CORNER
+# One session a corner on a stage's database: TIMING_STAGE=cts (estimates from
+# placement), groute or route (global-route estimates) or final (the flow's SPEF).
+TIMING_STAGE ?= cts
+TIMING_ODB_cts   = 4_cts
+TIMING_ODB_groute = 5_1_grt
+TIMING_ODB_route = 5_route
+TIMING_ODB_final = 6_final
+TIMING_MODE ?= func
+timing:
+	@mkdir -p $(BUILD)/timing/$(TIMING_STAGE)
+	@for corner in slow fast; do \
+	  libs='$(SLOW_CELLS) $(SRAM_LIBS)'; [ $$corner = fast ] && libs='$(FAST_CELLS) $(SRAM_LIBS)'; \
+	  report=$(BUILD)/timing/$(TIMING_STAGE)/$(TIMING_MODE)_$$corner.rpt; \
+	  TIMING_ODB=$(ORFS_RESULTS)/$(TIMING_ODB_$(TIMING_STAGE)).odb TIMING_LIBS="$$libs" TIMING_CORNER=$$corner \
+	    TIMING_SDC=constraints/$(TIMING_MODE).sdc TIMING_REPORT=$$report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    TIMING_PARASITICS=$(if $(filter cts,$(TIMING_STAGE)),placement,global_routing) \
+	    TIMING_SPEF=$(if $(filter final,$(TIMING_STAGE)),$(ORFS_RESULTS)/6_final.spef) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/corner_timing.tcl > $$report.log 2>&1 \
+	    || { tail -20 $$report.log; exit 1; }; \
+	  head -5 $$report; grep "^clock_mean\|^port_register" $$report; \
+	done
+
 # EQUIVALENCE OF THE PLACED NETLIST
 # EQUIV_STAGE=cts (or route, final) proves a later netlist the same way.
 EQUIV_STAGE ?= place
@@ -164,12 +204,28 @@ equiv: $(BUILD)/$(EQUIV_STAGE)/grasse_prs.def
 # SIGN-OFF
 signoff: finish
 	signoff run signoff/grasse_prs.toml --out $(BUILD)/signoff
+	$(MAKE) own-checks
 
 early: place
 	signoff run signoff/grasse_prs.toml --early $(BUILD)/place/grasse_prs.def
 
 ci:
 	bash .ci/run
+
+# OWN CHECKS
+# Scan shift through every chain of a stage's netlist, and the four-state
+# reset check of the RTL.
+SCAN_STAGE ?= final
+scan-shift: $(BUILD)/$(SCAN_STAGE)/grasse_prs.def
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/$(SCAN_STAGE)/grasse_prs.v --work $(BUILD)/scan_shift/$(SCAN_STAGE) \
+	  --threads $(THREADS)
+
+xcheck:
+	$(call xcheck_command,$(BUILD)/xcheck)
+
+own-checks: finish
+	$(MAKE) scan-shift SCAN_STAGE=final
+	$(MAKE) xcheck
 
 # OUTLINE
 # Synthesis at the ends and middle of the NUM_ENTRIES range, for sizing the outline.
@@ -186,7 +242,8 @@ outline:
 	  $(if $(wildcard $(BUILD)/place/grasse_prs.v),--placed $(NUM_ENTRIES)=$(BUILD)/place/grasse_prs.v)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final \
+	  $(BUILD)/timing \
 	  $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/checks $(BUILD)/equiv $(BUILD)/outline
 
 # Each placed check must fail once on a bad input.
@@ -221,6 +278,13 @@ images:
 	    echo "$(BUILD)/$$stage/grasse_prs.png"; \
 	  fi; \
 	done
+
+# The routed layout for the documents, small enough to keep in the repository
+doc/images/layout.png: $(BUILD)/final/grasse_prs.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.4 IMAGE_SIGNALS_ONLY=1 \
+	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/final/layout_image.log 2>&1 \
+	  || { tail -5 $(BUILD)/final/layout_image.log; exit 1; }
 
 # The sign-off feed points follow the mesh of the final layout.
 power-sources: $(BUILD)/final/grasse_prs.def

@@ -260,9 +260,10 @@ def check_macros(report, design, sizes, core):
         boxes[name] = component_box(component, sizes)
     if len(boxes) != len(macros):
         return
+    # Bank B stands on bank A, a gap thinner than a row between them
     for name, component in banks.items():
         report.item(abs(boxes[name][1] - y0) < TOLERANCE_UM or any(
-            abs(boxes[name][1] - boxes[other][3]) < TOLERANCE_UM for other in banks),
+            -TOLERANCE_UM < boxes[name][1] - boxes[other][3] < rows_height(design) for other in banks if other != name),
             f"macros/{name}/south", f"lower edge at {boxes[name][1] - y0:.3f} um above the core")
     # Stacks: each x holds two banks; a mirrored stack faces an unmirrored one across the channel
     stacks = defaultdict(list)
@@ -289,7 +290,9 @@ def check_macros(report, design, sizes, core):
     report.item(abs(box[1] - y0) < TOLERANCE_UM and box[0] > bank_east and macros[twiddle[0]]["orient"] == "N",
                 "macros/twiddle", f"at ({box[0] - x0:.2f}, {box[1] - y0:.2f}) um, {macros[twiddle[0]]['orient']}")
     box = boxes[accumulator[0]]
-    report.item(abs(box[2] - x1) < 0.06 and abs(box[3] - y1) < TOLERANCE_UM and
+    # Its foot is snapped down to the M4 track grid, so a sliver thinner than a row may stay above it
+    sliver = rows_height(design)
+    report.item(abs(box[2] - x1) < 0.06 and -TOLERANCE_UM < y1 - box[3] < sliver and
                 macros[accumulator[0]]["orient"] == "N",
                 "macros/accumulator", f"upper right at ({box[2] - x0:.2f}, {box[3] - y0:.2f}) um of "
                 f"({x1 - x0:.2f}, {y1 - y0:.2f})")
@@ -299,7 +302,7 @@ def check_macros(report, design, sizes, core):
         for other, other_box in boxes.items():
             if other != name and other_box[0] < box[2] and other_box[2] > box[0] and other_box[1] >= box[3] - 1e-6:
                 above = min(above, other_box[1] - box[3])
-        report.item(above < TOLERANCE_UM or above >= MIN_ROW_RUN_UM, f"keepout/{name}/above",
+        report.item(above < sliver or above >= MIN_ROW_RUN_UM, f"keepout/{name}/above",
                     f"{above:.2f} um of rows")
     overlaps = 0
     for name, component in design["components"].items():
@@ -390,29 +393,62 @@ def check_slices(report, design, path):
 
 
 def trace_chains(design):
-    # Follow scan_in[i] to an SI pin, the cell's output to the next SI pin, until scan_out[i]
+    # Follow scan_in[i] to an SI pin, the cell's output to the next SI pin, until scan_out[i].
+    # Buffers and inverters may stand anywhere on the way: the tail buffer, and
+    # those that repair adds. Inverters must come in pairs between two flops.
     pin_nets = {}
-    for net, body in design["nets"].items():
-        for owner, pin in body["connections"]:
-            pin_nets[(owner, pin)] = net
     loads = defaultdict(list)
     for net, body in design["nets"].items():
         for owner, pin in body["connections"]:
+            pin_nets[(owner, pin)] = net
             loads[net].append((owner, pin))
+
+    def kind(owner):
+        component = design["components"].get(owner)
+        if component is None:
+            return None
+        if re.match(r"(BUF|HB)", component["master"]):
+            return "buffer"
+        if component["master"].startswith("INV"):
+            return "inverter"
+        return None
+
+    def next_hops(net):
+        found, seen, pending = [], set(), [(net, 0)]
+        while pending:
+            current, inversions = pending.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in loads[current]:
+                if owner == "PIN" or pin == "SI":
+                    found.append((owner, pin, inversions))
+                elif pin == "A" and kind(owner) == "buffer":
+                    pending.append((pin_nets.get((owner, "Y")), inversions))
+                elif pin == "A" and kind(owner) == "inverter":
+                    pending.append((pin_nets.get((owner, "Y")), inversions + 1))
+        return found
+
     chains = []
     for index in range(CHAINS):
+        stop = ("PIN", f"scan_out[{index}]")
         net = pin_nets.get(("PIN", f"scan_in[{index}]"))
         members = []
+        odd = 0
         while net is not None and len(members) <= len(design["components"]):
-            if ("PIN", f"scan_out[{index}]") in loads[net]:
-                chains.append({"name": f"chain{index}", "members": members,
-                               "start": ("PIN", f"scan_in[{index}]"), "stop": ("PIN", f"scan_out[{index}]")})
+            hops = next_hops(net)
+            ends = [inversions for owner, pin, inversions in hops if (owner, pin) == stop]
+            if ends:
+                odd += ends[0] % 2
+                chains.append({"name": f"chain{index}", "members": members, "odd_inversions": odd,
+                               "start": ("PIN", f"scan_in[{index}]"), "stop": stop})
                 break
-            following = [owner for owner, pin in loads[net] if pin == "SI" and owner != "PIN"]
+            following = [(owner, inversions) for owner, pin, inversions in hops if pin == "SI"]
             if len(following) != 1:
                 break
-            members.append(following[0])
-            net = pin_nets.get((following[0], "QN")) or pin_nets.get((following[0], "Q"))
+            members.append(following[0][0])
+            odd += following[0][1] % 2
+            net = pin_nets.get((following[0][0], "QN")) or pin_nets.get((following[0][0], "Q"))
     return chains
 
 
@@ -421,13 +457,18 @@ def check_scan(report, design, core):
     source = "SCANCHAINS"
     if chains is None:
         chains = trace_chains(design)
-        source = "traced SI to Q/QN"
+        source = "traced SI to Q/QN through buffers and inverters"
     lengths = [len(chain["members"]) for chain in chains]
     report.item(len(chains) == CHAINS, "scan/chains", f"{len(chains)} chains ({source}), planned {CHAINS}")
     if not chains:
         return
     report.item(max(lengths) - min(lengths) <= 1 and min(lengths) > 0, "scan/lengths",
                 f"{min(lengths)} to {max(lengths)} flops")
+    if source != "SCANCHAINS":
+        # An odd inverter count between two flops would change the shifted polarity
+        flipped = [chain["name"] for chain in chains if chain["odd_inversions"]]
+        report.item(not flipped, "scan/polarity", f"{len(flipped)} chains with an odd inverter count on a link" +
+                    (f": {', '.join(flipped[:3])}" if flipped else ""))
     x0, y0, x1, y1 = core
     far = []
     for chain in chains:

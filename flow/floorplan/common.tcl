@@ -20,6 +20,7 @@ namespace eval fp {
   variable intake_high 80.0
 
   variable channel_width 12.0        ;# between facing bank stacks
+  variable stack_gap 0.192           ;# between bank A and bank B, four M4 tracks
   variable min_row_run 14.0          ;# shorter rows beside a macro get no taps
   variable bank_master fakeram7_256x32
   variable wide_master fakeram_256x128
@@ -147,8 +148,8 @@ namespace eval fp {
     M5 0.120 0.072  2.160 1.500
     M6 0.288 0.096  4.320 1.504
     M7 0.544 0.160 10.800 2.000
-    M8 1.600 0.400  5.400 3.000
-    M9 1.600 0.400  5.400 3.000
+    M8 1.600 1.000  5.400 3.000
+    M9 1.600 1.000  5.400 3.000
   }
   variable band_limit_pct 75.0       ;# most of a layer's free tracks that the band may take
 }

@@ -37,10 +37,13 @@ set bank_width [fp::um [$bank_master_obj getWidth]]
 set bank_height [fp::um [$bank_master_obj getHeight]]
 set site [fp::site_width]
 lassign [fp::core] core_x0 core_y0 core_x1 core_y1
+set bank_b_y [expr {$core_y0 + $bank_height + $fp::stack_gap}]
 lassign [fp::region banks] banks_x0
 
 # Pair p serves lanes 2p and 2p+1 of both sets. The left stack is mirrored so that its pins face the channel.
 # The pairs stand back to back, so no row shorter than 14 um is left between them.
+# Bank B stands four M4 tracks above bank A. Flush, the router broke the M4
+# spacing at the seam of every stack.
 set pair_width [expr {2 * $bank_width + $fp::channel_width}]
 set x [fp::snap $banks_x0 $site $core_x0]
 foreach pair {0 1} {
@@ -48,9 +51,9 @@ foreach pair {0 1} {
   set right_lane [expr {2 * $pair + 1}]
   set right_x [fp::snap [expr {$x + $bank_width + $fp::channel_width}] $site $core_x0]
   fp::place_macro [dict get $bank_table a$left_lane] $x $core_y0 MY
-  fp::place_macro [dict get $bank_table b$left_lane] $x [expr {$core_y0 + $bank_height}] MY
+  fp::place_macro [dict get $bank_table b$left_lane] $x $bank_b_y MY
   fp::place_macro [dict get $bank_table a$right_lane] $right_x $core_y0 R0
-  fp::place_macro [dict get $bank_table b$right_lane] $right_x [expr {$core_y0 + $bank_height}] R0
+  fp::place_macro [dict get $bank_table b$right_lane] $right_x $bank_b_y R0
   set x [expr {$right_x + $bank_width}]
 }
 
@@ -76,12 +79,27 @@ lassign [fp::region datapath] - - datapath_x1
 fp::place_macro $twiddle [fp::snap $datapath_x1 $site $core_x0] $core_y0 R0
 
 set accumulator_x [fp::snap_down [expr {$core_x1 - $wide_width}] $site $core_x0]
-# Its pins must sit on the M4 tracks, so its foot is snapped down to the track
-# grid. The sliver left above it is thinner than a row, so no cell lands there.
-set m4_grid [[fp::block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+# Its pins must sit on the M4 tracks, so the foot is snapped down until the
+# pin centres, not the foot, land on the track grid. The sliver left above it
+# is thinner than a row, so no cell lands there.
+set m4_layer [[[ord::get_db] getTech] findLayer M4]
+set m4_grid [[fp::block] findTrackGrid $m4_layer]
 set m4_origin [fp::um [lindex [$m4_grid getGridY] 0]]
 set m4_pitch [expr {[fp::um [lindex [$m4_grid getGridY] 1]] - $m4_origin}]
-set accumulator_y [fp::snap_down [expr {$core_y1 - $wide_height}] $m4_pitch $m4_origin]
+set pin_offset ""
+foreach mterm [$wide_master_obj getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {$pin_offset eq "" && [$shape getTechLayer] eq $m4_layer} {
+        set pin_offset [fp::um [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      }
+    }
+  }
+}
+if {$pin_offset eq ""} {
+  error "fp: $fp::wide_master has no M4 pin"
+}
+set accumulator_y [fp::snap_down [expr {$core_y1 - $wide_height}] $m4_pitch [expr {$m4_origin - $pin_offset}]]
 fp::place_macro $accumulator $accumulator_x $accumulator_y R0
 
 # MARGINS

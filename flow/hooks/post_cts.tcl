@@ -59,7 +59,12 @@ proc tree_leaves {block} {
   return $leaves
 }
 
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the chosen leaf buffer. Hung on the leaf itself, three SRAMs
+# loaded one leaf and its flops saw 100 ps of clock slew at TT.
 set leaves [tree_leaves $block]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_count 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst old_net_name
   set old_net [$block findNet $old_net_name]
@@ -82,10 +87,21 @@ foreach entry $::sram_clock_pins {
   }
   if {$best eq ""} {
     # No buffered leaf of that source: back on the net that it came from
-    set best $old_net
+    $clock_pin connect $old_net
+    puts "Clock tree: [$inst getName] on [$old_net getName]"
+    continue
   }
-  $clock_pin connect $best
-  puts "Clock tree: [$inst getName] on [$best getName]"
+  set leaf_input [[[$best getFirstOutput] getInst] findITerm A]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_count"]
+  set net [odb::dbNet_create $block "sram_clock_$sram_count"]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$leaf_input getNet]
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  puts "Clock tree: [$inst getName] on [$net getName], beside [$best getName]"
+  incr sram_count
 }
 
 # TIMING AFTER THE TREE

@@ -187,5 +187,48 @@ foreach inst [$block getInsts] {
 }
 }
 
+# SCAN ENABLE OF THE SLICES
+# Repair cannot move dont-touch loads onto new buffers, so the SE pins of the
+# slice registers stayed on a few nets of up to 544 pins, with 0.9 ns of slew.
+# Each run of 16 neighbours in a column gets its own buffer here, and the
+# placement repair builds the tree above those buffers.
+set group_size 16
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set enable_master [$db findMaster BUFx4_ASAP7_75t_L]
+set slice_flops {}
+foreach flop $flops {
+  if {[[lindex $flop 0] isDoNotTouch]} {
+    lappend slice_flops $flop
+  }
+}
+set columns [dict create]
+foreach flop [lsort -integer -index 1 $slice_flops] {
+  dict lappend columns [lindex $flop 1] $flop
+}
+set enable_groups 0
+dict for {x members} $columns {
+  set members [lsort -integer -index 2 $members]
+  for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+    set group [lrange $members $first [expr {$first + $group_size - 1}]]
+    set buffer [odb::dbInst_create $block $enable_master "scan_en_slice_buffer_$enable_groups"]
+    set net [odb::dbNet_create $block "scan_en_slice_$enable_groups"]
+    set middle [lindex $group [expr {[llength $group] / 2}]]
+    $buffer setLocation [lindex $middle 1] [lindex $middle 2]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $scan_enable_net
+    [$buffer findITerm Y] connect $net
+    foreach flop $group {
+      set inst [lindex $flop 0]
+      $inst setDoNotTouch 0
+      set enable [$inst findITerm SE]
+      $enable disconnect
+      $enable connect $net
+      $inst setDoNotTouch 1
+    }
+    incr enable_groups
+  }
+}
+
 global_connect
 puts "Scan stitch: $flop_count flops in $chain_count chains of [lsort -integer -unique $lengths] flops"
+puts "Scan enable: [llength $slice_flops] slice registers behind $enable_groups buffers"
