@@ -1,8 +1,9 @@
 grasse_prs floorplan
 ====================
 
-The macro is a rectangle 1.6 times as wide as high. Ten SRAMs stand along the
-south edge, the datapath sits between the IFFT banks and the twiddle RAM, and
+The macro is a rectangle 1.6 times as wide as high. Nine SRAMs stand on the
+south edge and the accumulator RAM in the north-east corner. The datapath
+sits between the IFFT banks and the twiddle RAM, and
 the neighbour bus crosses the whole block in a band along the south edge. The
 AXI slave, the resource table, the scheduler and the contexts fill the north
 strip, under the north pins. The layout scripts find every object by master
@@ -16,8 +17,13 @@ We size the core so that cells, taps and macros start at 53% of it
 (``CORE_UTILIZATION = 53``, ``CORE_ASPECT_RATIO = 0.625``).
 
 - Macro area: 8 x 8.36 x 42 um plus 2 x 16.72 x 84 um, 5,618 um².
-- With the planned 6,040 um² of cells the core is
+- With the planned 6,040 um² of cells the core would be
   (5,618 + 6,040) / 0.53 = 22,000 um², so 187.6 x 117.3 um.
+- The synthesis at NUM_ENTRIES 24 has 6,970 um² of cells, so the frozen core
+  is (5,618 + 6,970) / 0.53 = 23,731 um², 194.886 x 121.770 um. With the
+  4.32 um margin the die is 203.574 x 130.474 um (26,561 um²). After repair
+  and the clock tree the cells, taps and macros fill 60.7% of the core (run
+  r5).
 - The bank stacks are 84 um high and need at least 14 um of rows above them,
   so the core must be at least 98 um high (156.8 x 98 um, 15,370 um²). At 53%
   that needs 2,530 um² of cells or more. A smaller netlist makes the macro
@@ -27,6 +33,7 @@ Regions
 -------
 
 Regions are drawn on the 188 x 117 um outline and scale with the real core.
+They guide the scripts; no placement region is set (see Bit-slice columns).
 The south band and the pin bands keep their distance from the south edge,
 because the pin count and not the area sets them.
 
@@ -50,7 +57,9 @@ Macros
 ------
 
 - Each column pair serves lanes 0 and 1, or 2 and 3, of both bank sets. Bank
-  A stands on the south edge and bank B on top of it. The left stack is
+  A stands on the south edge and bank B on top of it, 0.192 um higher than
+  abutment, because the router found four M4 spacing markers at each abutted
+  seam (run r3). The left stack is
   mirrored (MY) and the right one is not (R0), so both face a 12 um channel
   with their M4 pins.
 - The channel keeps 2 um of halo at each macro, which leaves rows of 7.94 um
@@ -61,7 +70,10 @@ Macros
   between them. The gap to D goes to D.
 - The twiddle RAM stands flush south at the east side of D with its pins
   facing west into the multiplier columns. The accumulator RAM fills the
-  north-east corner with its pins facing west into P.
+  north-east corner with its pins facing west into P. Its foot is set so that
+  its pin centres lie on the M4 tracks (y 42.048 um in the frozen core),
+  because 267 of its pins had no access point off the tracks (run r1). The
+  sliver of 0.04 um above it holds no row.
 - Macros are never rotated. Any orientation other than R0 or MY is an error.
 
 Pins
@@ -103,11 +115,36 @@ a column does not fit. The slice registers are set dont-touch, so that
 repair neither resizes nor removes them.
 
 Nets into and out of the slices (fanout up to 16) get a weight of 4 in
-global placement, so that no long wire forms between a column and its logic.
-The logic cone behind the datapath columns, traced back to the first
-register or macro, becomes an inclusive region over D, which other cells may
-still use. The script makes no region when that cone would fill more than
-60% of the free area of D.
+global placement, so that no long wire forms between a column and its logic,
+as the reference *Boosting min-cut placement with improved signal delay*
+describes for nets around fixed objects. An inclusive region over D for the
+datapath cone was tried and dropped: it packed 13,853 cells between the
+banks and the twiddle RAM and global routing overflowed by 9,814 tracks
+(run r2), while without it the design routed with no overflow (run expA).
+
+The scan enables of the slice registers cannot be buffered by repair, since
+the registers are dont-touch, so the stitch gives every 16 of them a buffer
+of their own (722 slew misses at sign-off before, run r4).
+
+The columns on the real netlist (run r5, routed):
+
+========  ======  =========  ==========================
+Column    Flops   Rows used  Rows available
+========  ======  =========  ==========================
+write     256     128        339
+capture   256     128        339
+operand   128     128        339
+product   576     116        339
+sum       198     99         339
+level1    272     91         339
+level2    280     94         339
+scaled    128     128        339
+stage1    257     86         106
+stage2    257     86         106
+========  ======  =========  ==========================
+
+Every slice register is still on its scripted site after routing
+(floorplan check on the routed DEF).
 
 South band
 ----------
@@ -126,9 +163,9 @@ Over the macros        \       \       257 bits on M6, 69.1%
 In D                   \       \       257 + 216 bank bits on M4 and M6, 48.5%
 =====================  ======  ======  =====================================
 
-Figures are from the floorplan run on the stand-in netlist of the next
-section. The bank share follows the SRAM pin positions and does not change
-with the real netlist.
+Figures are from a floorplan run on a stand-in netlist with the real ports
+and SRAMs, made before the RTL was complete. The bank share follows the SRAM
+pin positions and does not change with the real netlist.
 
 Power grid
 ----------
@@ -139,62 +176,25 @@ Power grid
   horizontal M4 supply pins.
 - M7 straps 0.544 um wide at a 10.8 um pitch. They take about 11% of the M7
   tracks.
-- An M8 and M9 mesh, 1.6 um wide at a 5.4 um pitch, which carries nothing
-  else. Signals route on M1 to M7 only.
+- An M8 and M9 mesh of 1.6 um straps, VDD and VSS 1.0 um apart as the
+  wide-metal spacing rule asks (0.4 um gave 58 router markers, run r3),
+  which carries nothing else. Signals route on M2 to M7 only.
 - The mesh ends in block pins on M8 and M9 at the die edges, where the
   modem's grid joins it. These points are the IR sources.
 - M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um,
   because the default via arrays break the cut spacing above M6.
 
-IR estimate
------------
+IR drop
+-------
 
-We ran a static analysis of the placed stand-in netlist at TT (0.7 V), fed
-only at the 56 (VDD) and 58 (VSS) edge points of the mesh, with 2.0 mW for
-each ``fakeram7_256x32`` and 4.5 mW for each ``fakeram_256x128``, a switching
-activity of 0.1 for the cells, and 0.01 for the resistance of M8 and M9,
-which the kit leaves without one.
-
-=============  ===========  ============  ============
-M8/M9 pitch    Power        Worst VDD     Worst VSS
-=============  ===========  ============  ============
-10.8 um        29.2 mW      20.2 mV 2.9%  19.8 mV 2.8%
-5.4 um         29.2 mW      13.1 mV 1.9%  13.0 mV 1.9%
-=============  ===========  ============  ============
-
-The worst point is a bank B supply pin in the middle of the bank columns.
-The drop scales with the current, and the stand-in has 4.2 mW of cell power
-where the planned cells will have about 15 mW, so we expect about 18 mV
-(2.6%) against the limit of 3% per rail. The figure must be confirmed on the
-real netlist with the sign-off IR analysis.
-
-Stand-in netlist
-----------------
-
-Until the RTL is complete, the scripts ran on a stand-in netlist with the
-real ports, the ten SRAM wrappers and registers named as in the RTL
-(12,992 cells, 1,739 um² of cells, 2,397 registers). It is too small for the
-planned outline: at 53% it gives a 149 x 93 um core, and the macro script
-stopped with 8.88 um of rows above the B banks. We therefore ran it at 33.4%,
-which gives the planned 187.65 x 116.91 um core.
-
-========  ======  ========  =========  ==========================
-Column    Flops   A row     Rows used  Rows available
-========  ======  ========  =========  ==========================
-write     128     1         128        325
-capture   128     1         128        325
-operand   128     1         128        325
-product   384     3         128        325
-sum       132     2         66         325
-level1    128     1         128        325
-level2    128     1         128        325
-scaled    128     1         128        325
-stage1    257     3         86         106
-stage2    257     3         86         106
-========  ======  ========  =========  ==========================
-
-The product column of the stand-in has 3 flops a row. The real multiplier
-stages are planned at four to six.
+Before the RTL existed we estimated the drop on a stand-in netlist at TT,
+fed only at the edge points of the mesh, at about 18 mV (2.6%) for the
+planned cell power. Sign-off's static analysis of the routed design (run r5)
+gives 12.1 mV (1.72%) against the limit of 3% per rail, at 76.5 mW of which
+55.2 mW is the SRAMs' stated share, fed at 116 strap ends for each rail on
+the die edges. The worst point is a supply pin of bank B 2. Because the
+modem's grid adds its own drop down to the macro's edge, the macro keeps its
+share within the 3% of the specification.
 
 Floorplan check
 ---------------
@@ -222,21 +222,14 @@ does not have. A copy of the DEF with the twiddle RAM flipped to MX and one
 pass-through register moved by 0.54 um failed four items, and a missing
 slice report failed the slice group.
 
+On the routed layout of run r5 every item passes, and the scan part traces
+16 chains of 631 to 632 flops through their buffers. A DEF with a cut chain
+and one with an odd number of inverters on a chain link each fail it.
+
 Open items
 ----------
 
-- The scripts ran in a stand-alone session in the flow's order, not yet in
-  the flow itself. That the macro placer keeps fixed macros and that pin
-  placement keeps fixed pins is not yet seen there.
-- Whether global placement reads the net weights is not yet measured.
-- The scan part of the check has seen only a hand-made set of 16 traced
-  chains, not a stitched netlist.
-- Routing layers were judged on a placed DEF, which has no signal wires.
-- The IR figures come from the stand-in netlist with an assumed activity.
-- The column patterns now follow the register names of the RTL
-  (``bank_write_data_q``, ``capture_a_q`` and ``capture_b_q``, ``operand_q``,
-  ``product_high_q`` and ``product_low_q``, ``sum_real_q`` and
-  ``sum_imag_q``, ``level1_*_q``, ``level2_*_q``, ``scaled_q``). On the
-  stand-in, whose names differ, six of them match nothing and the slice
-  script stops, as it must. The table above was made with the stand-in's
-  names. The real product stage has 576 flops, five a row.
+- The figures of the south-band track budget come from the stand-in netlist;
+  the bank share follows the SRAM pin positions and does not change.
+- Whether global placement reads the net weights was not measured
+  separately.

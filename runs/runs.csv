@@ -1,4 +1,7 @@
 run,change,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,utilization_pct,note
+P1,NUM_ENTRIES 16 and the stock synthesis margin,placement,-123.7,-4036,,,,44140,,,adders built as full-adder ripple chains
+P2,NUM_ENTRIES 24 and a 120 ps synthesis setup margin,placement,-89.2,-1142,,,,47922,,,still partly ripple chains
+P3,no FAx1 cells in synthesis,placement,-23.4,-124,,,,50316,,,within 5% of the period at placement
 r1,NUM_ENTRIES 24 with datapath region,cts,1.7,,17.9,,,57088,,60.9,global route stopped at pin access: 267 pins of the accumulator RAM off the M4 tracks (DRT-0073)
 r2,accumulator foot snapped by its pin centres,global route,-48.0,-522.6,0.4,9814,,,,61.6,congestion too high (GRT-0232) between the banks and the twiddle RAM
 expB,datapath region 20 um taller,placement,-68.8,,-7.4,,,50276,,58.2,stopped after placement: slack far worse than r2

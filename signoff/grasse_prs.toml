@@ -277,3 +277,11 @@ sources.VSS = [
   ["M9", 196.320, 129.674],
 ]
 # END POWER SOURCES
+
+# FROZEN OUTLINE
+# The outline fixed at RTL freeze: die 203.574 x 130.474 um, core
+# 194.886 x 121.770 um, sized at 53% starting utilization from the
+# synthesis at NUM_ENTRIES 24.
+[[goal]]
+figure = "die_area_um2"
+max = 26561.2
