@@ -67,8 +67,8 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route finish signoff early ci checks check-faults equiv timing outline images power-sources clean FORCE
-all: finish
+.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean FORCE
+all: finish views
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
@@ -201,10 +201,61 @@ equiv: $(BUILD)/$(EQUIV_STAGE)/grasse_prs.def
 	  NUM_ENTRIES=$(NUM_ENTRIES) STAGES_DIR=$(BUILD)/synth/stages THREADS=$(THREADS) \
 	  $(call equiv_command,$(BUILD)/equiv/$(EQUIV_STAGE),$(BUILD)/$(EQUIV_STAGE)/grasse_prs.v)
 
+# HAND-OFF VIEWS
+# One session a corner on the final database. The parasitics are sign-off's
+# own when its copy of the layout is this one, else the platform's rules.
+VIEWS         := $(BUILD)/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_LIBS_SS  = $(SLOW_CELLS) $(SRAM_LIBS)
+VIEWS_LIBS_TT  = $(subst _SS_,_TT_,$(SLOW_CELLS)) $(SRAM_LIBS)
+VIEWS_LIBS_FF  = $(FAST_CELLS) $(SRAM_LIBS)
+VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/grasse_prs $(DESIGN_ROOT)/build/signoff/grasse_prs))
+VIEWS_SPEF_DIR = $(if $(VIEWS_SIGNOFF),$(shell cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(BUILD)/final/grasse_prs.def \
+  && echo $(VIEWS_SIGNOFF)/parasitics))
+views: $(BUILD)/final/grasse_prs.def
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc $(VIEWS)/logs
+	cp $(BUILD)/final/grasse_prs.gds $(VIEWS)/grasse_prs.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/sdc/
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
+	! grep -n driving_cell $(VIEWS)/logs/func_model.sdc
+	@echo "views: parasitics $(or $(VIEWS_SPEF_DIR),extracted with the platform's rules)"
+	@layout=1; for corner in $(VIEWS_CORNERS); do \
+	  libs='$(VIEWS_LIBS_SS)'; [ $$corner = TT ] && libs='$(VIEWS_LIBS_TT)'; [ $$corner = FF ] && libs='$(VIEWS_LIBS_FF)'; \
+	  spef=$(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$$corner.spef); \
+	  if [ -n "$$spef" ] && [ ! -s "$$spef" ]; then echo "views: missing $$spef"; exit 1; fi; \
+	  VIEWS_ODB=$(ORFS_RESULTS)/6_final.odb VIEWS_LIBS="$$libs" VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
+	    VIEWS_LAYOUT=$$layout VIEWS_PORTS=$(VIEWS)/logs/ports.txt VIEWS_SPEF_IN=$$spef \
+	    VIEWS_SDC=$(VIEWS)/logs/func_model.sdc VIEWS_SUMMARY=$(VIEWS)/logs/$$corner.txt \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/write_views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
+	  layout=0; \
+	done
+	$(PYTHON) flow/check_lef.py $(VIEWS)/grasse_prs.lef $(VIEWS)/logs/ports.txt
+	@for mode in func shift; do \
+	  VIEWS_ODB=$(ORFS_RESULTS)/6_final.odb VIEWS_LIBS='$(VIEWS_LIBS_SS)' VIEWS_SDC=constraints/$$mode.sdc \
+	    VIEWS_WRITTEN_SDC=$(VIEWS)/sdc/grasse_prs_$$mode.sdc \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/write_mode_sdc.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	@for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_PORTS=$(VIEWS)/logs/ports.txt \
+	    VIEWS_WRAPPER=$(VIEWS)/logs/wrapper.v VIEWS_ARCS=$(VIEWS)/logs/arcs_by_corner.txt \
+	    sta -no_init -no_splash -exit flow/check_views.tcl > $(VIEWS)/logs/check_$$corner.log 2>&1 \
+	    || { cat $(VIEWS)/logs/check_$$corner.log; exit 1; }; \
+	  grep "^views:" $(VIEWS)/logs/check_$$corner.log; \
+	done
+	$(PYTHON) flow/view_arcs.py $(VIEWS)/logs/arcs_by_corner.txt \
+	  $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS)/grasse_prs_$(corner).lib) \
+	  > $(VIEWS)/logs/arcs.txt || { cat $(VIEWS)/logs/arcs.txt; exit 1; }
+	@cat $(VIEWS)/logs/arcs.txt
+	@cd $(VIEWS) && ls -l grasse_prs* sdc
+
 # SIGN-OFF
 signoff: finish
 	signoff run signoff/grasse_prs.toml --out $(BUILD)/signoff
 	$(MAKE) own-checks
+	$(MAKE) views
 
 early: place
 	signoff run signoff/grasse_prs.toml --early $(BUILD)/place/grasse_prs.def
@@ -243,7 +294,7 @@ outline:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final \
-	  $(BUILD)/timing \
+	  $(BUILD)/timing $(BUILD)/views \
 	  $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/checks $(BUILD)/equiv $(BUILD)/outline
 
 # Each placed check must fail once on a bad input.
