@@ -85,3 +85,24 @@ Every flop except the SRAMs' is scanned in 16 chains, with heads on
 200 MHz. The chains are stitched by placement, and the scan cell's output is
 inverted, so the order and polarity of every chain are written out by the
 flow with the netlist.
+
+Hand-off views
+--------------
+
+``make views`` writes the GDS, the LEF abstract, the netlist, Liberty and
+SPEF at SS, TT and FF, and the SDC of both modes (``flow/README.rst``).
+
+- The Liberty views carry no on-chip-variation derate. The integrating level
+  applies its own, as the macro's sign-off applied 5% (10% on the SRAMs).
+- The clock tree is held in the views as clock-tree-path arcs, so the
+  integrating level must time them with a propagated clock.
+- The views were written from the functional SDC without its driving cell.
+  Timed flat that way, hold on the ``scan_in`` inputs misses by up to 10 ps
+  at SS, where the macro's own SDC, with ``BUFx2_ASAP7_75t_L`` driving every
+  input, meets it by 16 ps. The integrator's own drivers decide this, so
+  the scan inputs want a driver no stronger than that buffer, or a hold
+  buffer at the integrating level.
+- The LEF obstructs M8 and M9 over the whole die, supply pins included. The
+  modem's grid joins the mesh at the die edges, as the power plan states,
+  and not by vias dropped inside the outline.
+- The macro is flat, so there is no hierarchy inside it to time across.

@@ -98,3 +98,28 @@ Left unjudged
   on random cycles, not on a proof.
 - Two mutants survive (result queue space count, scheduler drop counter),
   which the bench has to catch.
+
+Own checks
+----------
+
+The project's own scripts cover what sign-off does not measure. Each was
+seen to fail once on a bad input.
+
+=======================  ===========================================  ==========================================
+Check                    Result on run r5 (or the placed netlist)     Bad input that failed it
+=======================  ===========================================  ==========================================
+scan shift, every chain  PASS: 16 chains of 631 to 632 flops, 10,107  a chain with one SI tied low; a wrong
+                         flops (placed netlist)                       expected length
+four-state reset check   PASS with seeds 1 to 3                       either reset left out
+floorplan and scan       PASS on the routed DEF: outline 1.600:1,     a flipped twiddle RAM and a moved slice
+check                    53% starting utilization, macro places and   register; a cut chain; a chain link with
+                         orientations, pin sides, slices on their     an odd number of inverters
+                         sites, 16 chains, M2 to M7 signals, 5.5%
+                         SLVT
+placed checks in CI      PASS: no unconstrained endpoint, no          an SDC with a misspelt port; a missing
+                         unmatched SDC name, legal macros, every      output delay; overlapping banks; an SRAM
+                         supply pin connected                         with its VDD pin cut
+=======================  ===========================================  ==========================================
+
+The scan shift is zero-delay and checks shifting only, not capture. The
+four-state check holds the inputs idle after reset.
