@@ -14,6 +14,8 @@ CHAINS = 16
 SCAN_CELL = re.compile(r"SDFH\w*_ASAP7_75t_\w+$")
 BUFFER_CELL = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER_CELL = re.compile(r"INV\w*_ASAP7_75t_\w+$")
+# Hold repair puts chains of buffers on the scan links, a dozen deep at most here
+MAX_BUFFER_DEPTH = 64
 FLOP_CELL = re.compile(r"(DFF|SDF|DHL|DLL|SDFL|SDFH|ASYNC)\w*_ASAP7_75t_\w+$")
 KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
@@ -68,7 +70,7 @@ def trace_chains(instances, aliases):
                     found += next_stages(name, depth + 1)
             elif pin == "SI" and SCAN_CELL.match(instances[name][0]):
                 found.append(("flop", name, 0))
-            elif pin == "A" and depth < 4:
+            elif pin == "A" and depth < MAX_BUFFER_DEPTH:
                 cell, pins = instances[name]
                 flip = 1 if INVERTER_CELL.match(cell) else 0
                 if (BUFFER_CELL.match(cell) or flip) and "Y" in pins:
