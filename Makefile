@@ -281,6 +281,8 @@ own-checks: finish
 # OUTLINE
 # Synthesis at the ends and middle of the NUM_ENTRIES range, for sizing the outline.
 OUTLINE_ENTRIES ?= 8 16 24
+# OUTLINE_FOR=24 sizes the outline for the frozen NUM_ENTRIES.
+OUTLINE_FOR ?=
 outline:
 	@for entries in $(OUTLINE_ENTRIES); do \
 	  mkdir -p $(BUILD)/outline/$$entries; \
@@ -288,7 +290,7 @@ outline:
 	    DESIGN_TOP=grasse_prs NUM_ENTRIES=$$entries SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SDC=constraints/func.sdc \
 	    SYNTH_RTL_FILES='$(RTL_FILES)' $(call synth_command,$(BUILD)/outline/$$entries) || exit 1; \
 	done
-	$(PYTHON) flow/size_outline.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	$(PYTHON) flow/size_outline.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(if $(OUTLINE_FOR),--entries $(OUTLINE_FOR)) \
 	  $(foreach entries,$(OUTLINE_ENTRIES),$(entries)=$(BUILD)/outline/$(entries)/cells.rpt) \
 	  $(if $(wildcard $(BUILD)/place/grasse_prs.v),--placed $(NUM_ENTRIES)=$(BUILD)/place/grasse_prs.v)
 

@@ -32,11 +32,12 @@ export FLOW_SDC            = $(SDC_FILE)
 export SCAN_CONTROLS_FREE  = 1
 
 # FLOORPLAN
-# The outline follows the synthesized netlist: 53% starting utilization at 1.6:1.
-# flow/size_outline.py prints the same outline as DIE_AREA and CORE_AREA.
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 4.32
+# The outline frozen with the RTL: the die, which the integrator places, is
+# 1.6 times as wide as high, and the core starts at 53% utilization by the
+# synthesized cells and the SRAMs. `make outline OUTLINE_FOR=24` prints these
+# two lines from the synthesis at NUM_ENTRIES 8, 16 and 24 (flow/size_outline.py).
+export DIE_AREA  = 0 0 206.064 128.790
+export CORE_AREA = 4.32 4.32 201.744 124.470
 
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export IO_CONSTRAINTS      = $(FLOORPLAN_DIR)/pins.tcl

@@ -61,6 +61,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="ENTRIES=cells report")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--placed", help="ENTRIES=placed netlist")
+    parser.add_argument("--entries", type=int,
+                        help="size the outline for this NUM_ENTRIES (the frozen value) instead of the one nearest the target")
     args = parser.parse_args()
 
     runs = {}
@@ -94,20 +96,38 @@ def main():
     print(f"placed cells per synthesized cell: {ratio:.3f}")
 
     best = min(ENTRY_RANGE, key=lambda n: abs(estimate(n)[0] * ratio - TARGET_PLACED_CELLS))
+    if args.entries is not None:
+        print(f"nearest the target of {TARGET_PLACED_CELLS} placed cells: NUM_ENTRIES = {best}; "
+              f"sized for NUM_ENTRIES = {args.entries} as given")
+        best = args.entries
     cells, area = runs.get(best, estimate(best))
     macros = macro_area(args.lef_dir)
     core_area = (area + macros) / UTILIZATION
-    core_height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    core_width = snap(core_area / core_height, SITE_WIDTH)
-    die_width = core_width + 2 * CORE_MARGIN
-    die_height = core_height + 2 * CORE_MARGIN
+    # The outline is the die, the macro's outline that the integrator places:
+    # the die is 1.6 times as wide as high, and the core keeps an equal margin
+    # inside it. The die height solves (ASPECT * h - 2m) * (h - 2m) = core area,
+    # the core height is snapped to the nearest whole row, the die width follows
+    # from the die height, and the core width is snapped down to whole sites.
+    margin = 2 * CORE_MARGIN
+    b = ASPECT * margin + margin
+    c = margin * margin - core_area
+    die_height_exact = (b + math.sqrt(b * b - 4 * ASPECT * c)) / (2 * ASPECT)
+    rows = round((die_height_exact - margin) / ROW_HEIGHT)
+    core_height = rows * ROW_HEIGHT
+    die_height = core_height + margin
+    sites = math.floor((ASPECT * die_height - margin) / SITE_WIDTH + 1e-9)
+    core_width = sites * SITE_WIDTH
+    die_width = core_width + margin
 
     print(f"NUM_ENTRIES = {best} (about {cells * ratio:.0f} placed cells"
           f"{'' if best in runs else ', interpolated: synthesize at this value and run again'})")
-    print(f"cell area {area:.1f} um2, macro area {macros:.1f} um2, core {core_width:.3f} x {core_height:.3f} um")
+    print(f"cell area {area:.1f} um2, macro area {macros:.1f} um2, core area at {100 * UTILIZATION:g}%: {core_area:.1f} um2")
+    print(f"core {core_width:.3f} x {core_height:.3f} um ({sites} sites, {rows} rows), "
+          f"{core_width * core_height:.1f} um2, utilization {100 * (area + macros) / (core_width * core_height):.2f}%")
+    print(f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2, "
+          f"{die_width / die_height:.5f}:1")
     print(f"DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}")
     print(f"CORE_AREA = {CORE_MARGIN} {CORE_MARGIN} {CORE_MARGIN + core_width:.3f} {CORE_MARGIN + core_height:.3f}")
-
 
 if __name__ == "__main__":
     main()

@@ -10,8 +10,9 @@ from collections import defaultdict
 PLAN_WIDTH = 188.0
 CHANNEL_UM = 12.0
 MIN_ROW_RUN_UM = 14.0
-UTILIZATION_PCT = 53.0
 ASPECT = 1.6
+ASPECT_TOLERANCE = 0.001        # the placement grid on a 200 um die
+DIE_AREA_MAX_UM2 = 26562.0      # the outline frozen with the RTL
 BAND_UM = (2.0, 31.0)
 INTAKE_UM = (35.0, 80.0)
 CLOCK_X_SHARE = 94.0 / PLAN_WIDTH
@@ -205,17 +206,23 @@ def component_box(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check_settings(report, settings):
-    utilization = settings.get("CORE_UTILIZATION")
-    report.item(utilization is not None and abs(float(utilization) - UTILIZATION_PCT) < 1e-6,
-                "settings/utilization", f"CORE_UTILIZATION = {utilization}, planned {UTILIZATION_PCT:g}")
-    aspect = settings.get("CORE_ASPECT_RATIO")
+def numbers(text):
     try:
-        aspect_value = float(aspect)
-    except (TypeError, ValueError):
-        aspect_value = None
-    report.item(aspect_value is not None and abs(aspect_value - 1 / ASPECT) < 0.005,
-                "settings/aspect", f"CORE_ASPECT_RATIO = {aspect}, planned {1 / ASPECT:.4f} (height over width)")
+        return [float(word) for word in (text or "").split()]
+    except ValueError:
+        return []
+
+
+def check_settings(report, settings):
+    # The outline is given as DIE_AREA and CORE_AREA, frozen with the RTL
+    die = numbers(settings.get("DIE_AREA"))
+    core = numbers(settings.get("CORE_AREA"))
+    report.item(len(die) == 4 and len(core) == 4, "settings/outline",
+                f"DIE_AREA = {settings.get('DIE_AREA')}, CORE_AREA = {settings.get('CORE_AREA')}")
+    if len(die) == 4 and len(core) == 4:
+        margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+        report.item(max(margins) - min(margins) < TOLERANCE_UM and min(margins) > 0, "settings/margins",
+                    "core margins " + ", ".join(f"{margin:.3f}" for margin in margins) + " um (west, south, east, north)")
     low = settings.get("MIN_ROUTING_LAYER")
     high = settings.get("MAX_ROUTING_LAYER")
     report.item(low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1], "settings/layers",
@@ -223,10 +230,18 @@ def check_settings(report, settings):
 
 
 def check_outline(report, design, sizes, core):
+    # The specification's outline is the die, the macro's outline that the
+    # integrator places: 1.6:1 to within the placement grid (0.1%).
+    dx0, dy0, dx1, dy1 = design["die"]
+    die_width, die_height = dx1 - dx0, dy1 - dy0
+    report.item(abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE * ASPECT, "outline/aspect",
+                f"die {die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.4f}:1 "
+                f"(planned {ASPECT}:1 within {100 * ASPECT_TOLERANCE:g}%)")
+    report.item(die_width * die_height <= DIE_AREA_MAX_UM2, "outline/area",
+                f"die {die_width * die_height:.1f} um2, frozen at most {DIE_AREA_MAX_UM2:g} um2")
     x0, y0, x1, y1 = core
     width, height = x1 - x0, y1 - y0
-    report.item(abs(width / height - ASPECT) < 0.02 * ASPECT, "outline/aspect",
-                f"core {width:.2f} x {height:.2f} um, {width / height:.3f}:1")
+    report.note(f"core {width:.3f} x {height:.3f} um, {width * height:.1f} um2")
     area = 0.0
     for name, component in design["components"].items():
         if component["master"] not in sizes:

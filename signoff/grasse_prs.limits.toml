@@ -78,3 +78,9 @@ max = 1600
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1600
+
+# Outline fixed at RTL freeze: 1.6:1 die, 53% starting utilization of the
+# core at NUM_ENTRIES 24 (6,970 um2 of cells and 5,618 um2 of SRAMs).
+[[goal]]
+figure = "die_area_um2"
+max = 26562
