@@ -31,7 +31,11 @@ SRAM_LIBS  := $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram_256x128.lib
 FAST_CELLS := $(subst _SS_,_FF_,$(SLOW_CELLS))
 
 # Flops stay DFFHQN, which have a scan twin, and the scan flops may be sized.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICGx*DC*
+# The small-drive logic cells (xp in their names) stay out as in synthesis, but
+# the delay cells HB1xp67 to HB4xp67 are free for hold repair: HB4xp67 gives
+# about 29 ps at FF for the area of a BUFx4, where a BUFx2 gives 11.
+LAYOUT_DONT_USE := *x1p*_ASAP7* $(foreach kind,A2O1A1 AOI INV O2A1O1 OAI HA MAJI NAND NOR XNOR XOR,$(kind)*xp*_ASAP7*) \
+  DFFHQx4* DFFLQx4* SDFL* ICGx*DC*
 
 # LAYOUT
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/grasse_prs/base

@@ -111,6 +111,73 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# Beside a leaf, an SRAM's clock pin came about 20 ps after the registers that
+# write it, because its own buffer drives the large clock pin. With the SRAMs'
+# 50 ps hold time, most of their inputs then took hold cells (run r6). Each
+# SRAM buffer is moved up the tree, one level at a time, until the pin arrives
+# 25 ps before the mean of those registers at the fast corner: the 50 ps hold
+# time and 8 ps of uncertainty against about 45 ps of clock to QN and inverter,
+# with the early and late derates on the unshared part of the tree. Reads then
+# launch earlier too, which helps the path through the crossbars. Writes have
+# over 400 ps of setup slack to give.
+proc clock_arrival {pin} {
+  if {[catch {with_output_to_variable text {report_arrival -scene fast $pin}}]} {
+    with_output_to_variable text {report_arrival $pin}
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "SRAM clock taps: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set sram_moves 0
+set sram_lead 25.0
+for {set index 0} {$index < $sram_count} {incr index} {
+  set buffer [$block findInst "sram_clock_buffer_$index"]
+  set sram_clock_pin ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      set sram_clock_pin [get_pins "[[$iterm getInst] getName]/clk"]
+      set sram_inputs [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == input"]
+    }
+  }
+  set writers {}
+  foreach start [get_fanin -to $sram_inputs -startpoints_only -flat] {
+    if {[string first "/" [get_full_name $start]] < 0} {
+      continue
+    }
+    if {[string match SDFH* [get_property [get_cells -of_objects $start] ref_name]]} {
+      lappend writers [clock_arrival $start]
+    }
+  }
+  if {[llength $writers] == 0} {
+    error "SRAM clock taps: no registers write [get_full_name $sram_clock_pin]"
+  }
+  set target [expr {[tcl::mathop::+ {*}$writers] / double([llength $writers])}]
+  set before [clock_arrival $sram_clock_pin]
+  for {set level 0} {$level < 4 && [clock_arrival $sram_clock_pin] > $target - $sram_lead} {incr level} {
+    set feed [[$buffer findITerm A] getNet]
+    set parent ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$parent eq "" || $parent eq "NULL"} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    estimate_parasitics -placement
+    incr sram_moves
+  }
+  puts [format "SRAM clock taps: %s from %.1f to %.1f ps, %d writers at %.1f ps" \
+    [get_full_name $sram_clock_pin] $before [clock_arrival $sram_clock_pin] [llength $writers] $target]
+}
+puts "SRAM clock taps: $sram_moves moves up the tree"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -98,17 +98,60 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lset strips $chain [concat $strip $offered]
 }
 
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set strip [lindex $strips $chain]
-  set down {}
-  set up {}
-  foreach {even odd} [lsort -integer -decreasing -index 2 $strip] {
-    lappend down $even
-    if {$odd ne ""} {
-      set up [linsert $up 0 $odd]
+# CLOCK DOMAINS ALONG A CHAIN
+# A scan link between two flops of different clock-gate branches crosses the
+# skew between those branches and shares little of the tree, so it needs hold
+# buffers at FF (run r5: 35% of such links against 5% within a branch). Each
+# strip is therefore walked branch by branch: the flops behind one clock gate
+# are neighbours in the chain. Flops on the free clock are grouped in bands of
+# the strip's height, as the tree's leaves group them by place.
+set band_dbu [expr {10 * [$block getDbUnitsPerMicron]}]
+proc clock_branch {inst band_dbu} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return "gate [[$iterm getInst] getName]"
+      }
     }
   }
+  lassign [$inst getLocation] x y
+  return "band [expr {$y / $band_dbu}]"
+}
+
+set branch_links 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set strip [lindex $strips $chain]
+  # Branches in the strip, ordered north to south by their mean height
+  set members [dict create]
+  foreach flop $strip {
+    dict lappend members [clock_branch [lindex $flop 0] $band_dbu] $flop
+  }
+  set branches {}
+  dict for {branch flops_in} $members {
+    set sum 0
+    foreach flop $flops_in {
+      incr sum [lindex $flop 2]
+    }
+    lappend branches [list $branch [expr {double($sum) / [llength $flops_in]}]]
+  }
+  set branches [lsort -real -decreasing -index 1 $branches]
+  # South over every other branch, each north to south, and back north over
+  # the rest, so that head and tail stay the northern ends of the strip.
+  set down {}
+  set up {}
+  set rank 0
+  foreach entry $branches {
+    set flops_in [dict get $members [lindex $entry 0]]
+    if {$rank % 2 == 0} {
+      set down [concat $down [lsort -integer -decreasing -index 2 $flops_in]]
+    } else {
+      set up [concat [lsort -integer -increasing -index 2 $flops_in] $up]
+    }
+    incr rank
+  }
   set order [concat $down $up]
+  incr branch_links [expr {[llength $branches] - 1}]
   lappend lengths [llength $order]
 
   # Head: scan_in drives the first flop's SI
@@ -230,5 +273,5 @@ dict for {x members} $columns {
 }
 
 global_connect
-puts "Scan stitch: $flop_count flops in $chain_count chains of [lsort -integer -unique $lengths] flops"
+puts "Scan stitch: $flop_count flops in $chain_count chains of [lsort -integer -unique $lengths] flops, $branch_links links between clock branches"
 puts "Scan enable: [llength $slice_flops] slice registers behind $enable_groups buffers"
