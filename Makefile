@@ -52,7 +52,7 @@ define write_views
 	mkdir -p $(BUILD)/$(1)
 	STAGE_ODB=$(2).odb STAGE_SDC=$(2).sdc STAGE_TREE=$(3) STAGE_TIMED=$(if $(filter floorplan,$(1)),0,1) STAGE_DEF=$(BUILD)/$(1)/grasse_prs.def \
 	  STAGE_NETLIST=$(BUILD)/$(1)/grasse_prs.v STAGE_SUMMARY=$(BUILD)/$(1)/summary.txt \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SCAN_CONTROLS_FREE=1 CHECK_LIBS='$(CHECK_LIBS)' \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SCAN_CONTROLS_FREE=1 INPUT_HOLD_IDEAL=1 CHECK_LIBS='$(CHECK_LIBS)' \
 	  $(OPENROAD_EXE) -exit -no_init $(DESIGN_ROOT)/flow/stage_views.tcl > $(BUILD)/$(1)/views.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/views.log; exit 1; }
 	$(PYTHON) flow/vt_share.py $(BUILD)/$(1)/grasse_prs.v >> $(BUILD)/$(1)/summary.txt
@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean FORCE
+.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold own-checks FORCE
 all: finish views
 
 # SYNTHESIS
@@ -220,7 +220,7 @@ views: $(BUILD)/final/grasse_prs.def
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc $(VIEWS)/logs
 	cp $(BUILD)/final/grasse_prs.gds $(VIEWS)/grasse_prs.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/sdc/
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
+	grep -v 'set_driving_cell' constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
 	! grep -n driving_cell $(VIEWS)/logs/func_model.sdc
 	@echo "views: parasitics $(or $(VIEWS_SPEF_DIR),extracted with the platform's rules)"
 	@layout=1; for corner in $(VIEWS_CORNERS); do \
@@ -255,6 +255,27 @@ views: $(BUILD)/final/grasse_prs.def
 	@cat $(VIEWS)/logs/arcs.txt
 	@cd $(VIEWS) && ls -l grasse_prs* sdc
 
+# INPUT HOLD
+# Hold from every data input, in both modes at SS, TT and FF, with the stated
+# BUFx2 driver and with an ideal input transition: one session each, on the
+# routed layout with sign-off's parasitics where its copy of the layout is
+# this one, else with the flow's. Fails if any path misses.
+HOLD_DIR = $(BUILD)/input_hold
+input-hold: $(BUILD)/final/grasse_prs.def
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@echo "input-hold: parasitics $(or $(VIEWS_SPEF_DIR),of the flow ($(ORFS_RESULTS)/6_final.spef))"
+	@failed=0; for mode in func shift; do for corner in $(VIEWS_CORNERS); do for driver in stated ideal; do \
+	  libs='$(VIEWS_LIBS_SS)'; [ $$corner = TT ] && libs='$(VIEWS_LIBS_TT)'; [ $$corner = FF ] && libs='$(VIEWS_LIBS_FF)'; \
+	  spef=$(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$$corner.spef,$(ORFS_RESULTS)/6_final.spef); \
+	  log=$(HOLD_DIR)/$${mode}_$${corner}_$$driver.log; \
+	  HOLD_ODB=$(ORFS_RESULTS)/6_final.odb HOLD_SPEF=$$spef HOLD_LIBS="$$libs" HOLD_SDC=constraints/$$mode.sdc \
+	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_DRIVER=$$driver PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/input_hold.tcl > $$log 2>&1 || failed=1; \
+	  grep -q "^input_hold: PASS" $$log || failed=1; \
+	  grep "^input_hold: [a-z]* [A-Z]* [a-z]*:" $$log || { echo "input-hold: no result in $$log"; tail -5 $$log; }; \
+	done; done; done; \
+	if [ $$failed -ne 0 ]; then echo "input-hold: FAIL"; exit 1; fi; echo "input-hold: PASS"
+
 # SIGN-OFF
 signoff: finish
 	signoff run signoff/grasse_prs.toml --out $(BUILD)/signoff
@@ -281,6 +302,7 @@ xcheck:
 own-checks: finish
 	$(MAKE) scan-shift SCAN_STAGE=final
 	$(MAKE) xcheck
+	$(MAKE) input-hold
 
 # OUTLINE
 # Synthesis at the ends and middle of the NUM_ENTRIES range, for sizing the outline.

@@ -25,7 +25,16 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT ELECTRICALS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The stated driver, a BUFx2, on every input. An integrator's driver may be
+# stronger, so input hold is closed with an ideal transition too: with
+# INPUT_HOLD_IDEAL set (the flow's repair and the own input-hold check), the
+# data inputs keep the driver for setup alone and have no transition for hold.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+if {[info exists ::env(INPUT_HOLD_IDEAL)]} {
+  set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
 set_load 5 [all_outputs]
 
 # PORTS

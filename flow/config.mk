@@ -30,6 +30,9 @@ export FLOW_SDC            = $(SDC_FILE)
 
 # Scan controls stay free in the flow, so that shift paths get hold repair.
 export SCAN_CONTROLS_FREE  = 1
+# Input hold is repaired with an ideal input transition, which is harder than
+# the stated BUFx2 driver, so that it holds with either (see the SDC).
+export INPUT_HOLD_IDEAL    = 1
 
 # FLOORPLAN
 # The outline frozen with the RTL: the die, which the integrator places, is

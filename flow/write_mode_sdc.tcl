@@ -6,7 +6,7 @@ foreach lib $::env(VIEWS_LIBS) {
 # The port delays are written against the register clock pin that the mean
 # arrival names, so the written file sources nothing.
 # The scan controls are held as at sign-off.
-unset -nocomplain ::env(SCAN_CONTROLS_FREE)
+unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(INPUT_HOLD_IDEAL)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
