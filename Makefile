@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold own-checks FORCE
+.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks FORCE
 all: finish views
 
 # SYNTHESIS
@@ -299,10 +299,16 @@ scan-shift: $(BUILD)/$(SCAN_STAGE)/grasse_prs.def
 xcheck:
 	$(call xcheck_command,$(BUILD)/xcheck)
 
+# Share of flops behind a clock gate, with the ungated ones by unit and reason
+clock-gating: $(BUILD)/final/grasse_prs.def
+	mkdir -p $(BUILD)/clock_gating
+	$(PYTHON) scripts/clock_gating.py $(BUILD)/final/grasse_prs.v --out $(BUILD)/clock_gating/report.txt
+
 own-checks: finish
 	$(MAKE) scan-shift SCAN_STAGE=final
 	$(MAKE) xcheck
 	$(MAKE) input-hold
+	$(MAKE) clock-gating
 
 # OUTLINE
 # Synthesis at the ends and middle of the NUM_ENTRIES range, for sizing the outline.
@@ -364,6 +370,12 @@ doc/images/layout.png: $(BUILD)/final/grasse_prs.def
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.4 IMAGE_SIGNALS_ONLY=1 \
 	  openroad -exit -no_init flow/save_image.tcl > $(BUILD)/final/layout_image.log 2>&1 \
 	  || { tail -5 $(BUILD)/final/layout_image.log; exit 1; }
+
+# The placed cells of the same layout with the registers coloured by unit. OpenROAD
+# has eight highlight colours, too few for the units and slices, so KLayout draws it.
+doc/images/units.png: $(BUILD)/final/grasse_prs.def
+	mkdir -p doc/images
+	$(PYTHON) flow/unit_image.py --def $< $(addprefix --lef ,$(IMAGE_LEFS)) --out $(abspath $@)
 
 # The sign-off feed points follow the mesh of the final layout.
 power-sources: $(BUILD)/final/grasse_prs.def
