@@ -115,8 +115,8 @@ estimate_parasitics -placement
 # SRAM CLOCK TAPS
 # Beside a leaf, an SRAM's clock pin came about 20 ps after the registers that
 # write it, because its own buffer drives the large clock pin. With the SRAMs'
-# 50 ps hold time, most of their inputs then took hold cells (run r6). Each
-# SRAM buffer is moved up the tree, one level at a time, until the pin arrives
+# 50 ps hold time, 572 of their 612 inputs then took hold cells (run r6d). Each
+# SRAM is fed from higher up the tree, one level at a time, until the pin arrives
 # 25 ps before the mean of those registers at the fast corner: the 50 ps hold
 # time and 8 ps of uncertainty against about 45 ps of clock to QN and inverter,
 # with the early and late derates on the unshared part of the tree. Reads then
@@ -157,10 +157,14 @@ for {set index 0} {$index < $sram_count} {incr index} {
   }
   set target [expr {[tcl::mathop::+ {*}$writers] / double([llength $writers])}]
   set before [clock_arrival $sram_clock_pin]
-  for {set level 0} {$level < 4 && [clock_arrival $sram_clock_pin] > $target - $sram_lead} {incr level} {
-    set feed [[$buffer findITerm A] getNet]
+  # The buffer beside the SRAM stays there, for the slew at its clock pin. A
+  # second buffer, beside the tree buffer whose net it joins, drives the wire
+  # between them, so that no net of the tree gains a long wire.
+  set driver ""
+  for {set level 0} {$level < 5 && [clock_arrival $sram_clock_pin] > $target - $sram_lead} {incr level} {
+    set input [expr {$driver eq "" ? [$buffer findITerm A] : [$driver findITerm A]}]
     set parent ""
-    foreach iterm [$feed getITerms] {
+    foreach iterm [[$input getNet] getITerms] {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set parent [[[$iterm getInst] findITerm A] getNet]
       }
@@ -168,8 +172,24 @@ for {set index 0} {$index < $sram_count} {incr index} {
     if {$parent eq "" || $parent eq "NULL"} {
       break
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $parent
+    if {$driver eq ""} {
+      set driver [odb::dbInst_create $block $sram_buffer_master "sram_clock_driver_$index"]
+      set wire [odb::dbNet_create $block "sram_clock_feed_$index"]
+      $wire setSigType CLOCK
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $wire
+      [$driver findITerm Y] connect $wire
+      $driver setPlacementStatus PLACED
+    } else {
+      [$driver findITerm A] disconnect
+    }
+    [$driver findITerm A] connect $parent
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] feeder_x feeder_y
+        $driver setLocation $feeder_x $feeder_y
+      }
+    }
     estimate_parasitics -placement
     incr sram_moves
   }
