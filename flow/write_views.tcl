@@ -6,9 +6,10 @@ set views $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 
 # ABSTRACT AND NETLIST
-# Written once, in the first corner's session.
+# Written once, in the first corner's session. The abstract's obstructions
+# cover the pins too and are cut around them afterwards.
 if {$::env(VIEWS_LAYOUT)} {
-  write_abstract_lef -bloat_occupied_layers $views/grasse_prs.lef
+  write_abstract_lef -bloat_occupied_layers $views/logs/abstract.lef
 
   # Taps, fillers and decaps have no signal pin and are left out.
   set physical_only {}
@@ -40,7 +41,7 @@ if {$::env(VIEWS_LAYOUT)} {
 # The SDC has no driving cell, because the model would count the clock port's
 # driver into every arc and the integrating level adds its own. The scan
 # controls are held off, as at sign-off.
-unset -nocomplain ::env(SCAN_CONTROLS_FREE)
+unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(INPUT_HOLD_IDEAL)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
