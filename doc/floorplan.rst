@@ -13,17 +13,27 @@ settings give.
 Outline
 -------
 
-We size the core so that cells, taps and macros start at 53% of it
-(``CORE_UTILIZATION = 53``, ``CORE_ASPECT_RATIO = 0.625``).
+The outline is the die, the rectangle that the modem places. We size it so
+that the die is 1.6 times as wide as high and the synthesized cells and the
+SRAMs start at 53% of the core, which sits inside an equal 4.32 um margin. ``flow/size_outline.py`` (``make outline OUTLINE_FOR=24``) does the
+arithmetic below, and the flow takes its ``DIE_AREA`` and ``CORE_AREA``.
 
 - Macro area: 8 x 8.36 x 42 um plus 2 x 16.72 x 84 um, 5,618 um².
-- With the planned 6,040 um² of cells the core would be
-  (5,618 + 6,040) / 0.53 = 22,000 um², so 187.6 x 117.3 um.
-- The synthesis at NUM_ENTRIES 24 has 6,970 um² of cells, so the frozen core
-  is (5,618 + 6,970) / 0.53 = 23,731 um², 194.886 x 121.770 um. With the
-  4.32 um margin the die is 203.574 x 130.474 um (26,561 um²). After repair
-  and the clock tree the cells, taps and macros fill 60.7% of the core (run
-  r5).
+- With the planned 6,040 um² of cells the core would have been
+  (5,618 + 6,040) / 0.53 = 22,000 um².
+- The synthesis at NUM_ENTRIES 24 has 6,970 um² of cells, so the core must be
+  (5,618 + 6,970) / 0.53 = 23,750 um².
+- A die of height h and width 1.6h around that core solves
+  (1.6h - 8.64)(h - 8.64) = 23,750, so h = 128.86 um. The core height is
+  rounded to whole 0.27 um rows (445 rows, 120.150 um), the die height is
+  128.790 um and the die width 1.6 times that, 206.064 um. The core width,
+  206.064 - 8.64 = 197.424 um, is exactly 3,656 sites.
+- The die is 206.064 x 128.790 um (26,539 um², 1.6000:1), within the
+  26,562 um² fixed at the RTL freeze, and the core of 23,720 um² starts at
+  53.07%. After repair and the clock tree the cells, taps and macros fill
+  59.3% of it (run r7).
+- Until run r5 the ratio was applied to the core, which made the die
+  203.574 x 130.474 um, 1.560:1. The floorplan check now measures the die.
 - The bank stacks are 84 um high and need at least 14 um of rows above them,
   so the core must be at least 98 um high (156.8 x 98 um, 15,370 um²). At 53%
   that needs 2,530 um² of cells or more. A smaller netlist makes the macro
@@ -50,8 +60,8 @@ ACC         171-188, 33-117     accumulator RAM ``fakeram_256x128``, R0, north-e
 E           147-188, 0-31       result queue, pass-through stage 2
 ==========  ==================  =====================================================
 
-Rows are 0.27 um high. D holds 326 rows, the south band 107 and the strip
-above the banks 33 um, or 122 rows.
+Rows are 0.27 um high. D holds 334 rows, the south band 107 and the strip
+above the banks 36 um, or 133 rows.
 
 Macros
 ------
@@ -126,19 +136,19 @@ The scan enables of the slice registers cannot be buffered by repair, since
 the registers are dont-touch, so the stitch gives every 16 of them a buffer
 of their own (722 slew misses at sign-off before, run r4).
 
-The columns on the real netlist (run r5, routed):
+The columns on the real netlist (run r7, routed):
 
 ========  ======  =========  ==========================
 Column    Flops   Rows used  Rows available
 ========  ======  =========  ==========================
-write     256     128        339
-capture   256     128        339
-operand   128     128        339
-product   576     116        339
-sum       198     99         339
-level1    272     91         339
-level2    280     94         339
-scaled    128     128        339
+write     256     128        334
+capture   256     128        334
+operand   128     128        334
+product   576     116        334
+sum       198     99         334
+level1    272     91         334
+level2    280     94         334
+scaled    128     128        334
 stage1    257     86         106
 stage2    257     86         106
 ========  ======  =========  ==========================
@@ -189,10 +199,11 @@ IR drop
 
 Before the RTL existed we estimated the drop on a stand-in netlist at TT,
 fed only at the edge points of the mesh, at about 18 mV (2.6%) for the
-planned cell power. Sign-off's static analysis of the routed design (run r5)
-gives 12.1 mV (1.72%) against the limit of 3% per rail, at 76.5 mW of which
-55.2 mW is the SRAMs' stated share, fed at 116 strap ends for each rail on
-the die edges. The worst point is a supply pin of bank B 2. Because the
+planned cell power. Sign-off's static analysis of the routed design (run r7)
+gives 11.8 mV (1.68%) against the limit of 3% per rail, at 75.8 mW of which
+55.2 mW is the SRAMs' share (the stated 25.0 mW on top of their Liberty's
+own power), fed at 116 strap ends for VDD and 118 for VSS on the die edges.
+The worst point is a supply pin of bank B 2. Because the
 modem's grid adds its own drop down to the macro's edge, the macro keeps its
 share within the 3% of the specification.
 
@@ -202,8 +213,9 @@ Floorplan check
 The floorplan and scan check reads the placed or routed DEF, the flow
 settings and the slice report, and fails on:
 
-- a starting utilization other than 53% or an outline off 1.6:1 by more
-  than 2%
+- an outline not given as ``DIE_AREA`` and ``CORE_AREA``, unequal core
+  margins, a die off 1.6:1 by more than 0.1% (the placement grid), or a die
+  over the 26,562 um² fixed at the RTL freeze
 - a macro that is not fixed, not R0 or MY, off its place, or a channel other
   than 12 um, or rows above a macro between 0 and 14 um deep
 - a cell overlapping a macro
@@ -222,9 +234,10 @@ does not have. A copy of the DEF with the twiddle RAM flipped to MX and one
 pass-through register moved by 0.54 um failed four items, and a missing
 slice report failed the slice group.
 
-On the routed layout of run r5 every item passes, and the scan part traces
+On the routed layout of run r7 all 60 items pass, and the scan part traces
 16 chains of 631 to 632 flops through their buffers. A DEF with a cut chain
-and one with an odd number of inverters on a chain link each fail it.
+and one with an odd number of inverters on a chain link each fail it, and
+the routed DEF of run r5, whose die was 1.560:1, fails the outline items.
 
 Open items
 ----------

@@ -30,6 +30,14 @@ Resets
 - During an AXI reset the AXI ports show no ready or valid and ``irq`` is
   low. The core finishes the occasions that it has already scheduled.
 
+Pins
+----
+
+The pins below are read from the hand-off abstract by ``make pin-table``.
+Every signal pin is a single shape on the die edge.
+
+.. include:: pins.rst
+
 Port timing
 -----------
 
@@ -49,8 +57,15 @@ Other inputs        470 ps  ``clk``
 ==================  ======  =====================
 
 The timing was derived with ``BUFx2_ASAP7_75t_L`` driving every input and
-5 fF on every output. The west and east port registers are balanced within
-30 ps of the mean clock arrival.
+5 fF on every output. The port registers are balanced within 30 ps of the
+mean clock arrival (10.4 ps in run r7).
+
+Every input has a minimum delay of 0 at the mean clock arrival. Because the
+modem's drivers are not known, input hold is closed inside the macro both
+with the stated driver and with an ideal input transition, in both modes at
+SS, TT and FF (``make input-hold``). In run r7 the worst case is +11.9 ps,
+ideal transition at TT, so no input needs a hold buffer at the integrating
+level, whatever drives it.
 
 Firmware sequence
 -----------------
@@ -70,11 +85,85 @@ every symbol.
 Power
 -----
 
-The macro has one supply pair, VDD and VSS, on an M8/M9 mesh that the
-modem's grid joins at the die edges. The static drop inside the macro is
-held to 3% of the supply, as the specification asks. That limit is
+The macro has one supply pair, VDD and VSS, on a mesh of 1.6 um straps on M8
+(horizontal) and M9 (vertical) that carries nothing else. Every strap is a
+pin of the abstract, open along its whole length. The power plan joins the
+modem's grid at the strap ends on the die edges (116 points for VDD and 118
+for VSS), and sign-off's static analysis is fed there. The drop inside the
+macro is held to 3% of the supply, as the specification asks. That limit is
 the macro's share; the modem's own grid down to the macro's edge must fit
 its drop on top of it, since the two add.
+
+Sign-off's figures for run r7, at TT with the activity of the sustained
+workload:
+
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+Total power                        75.8 mW
+SRAMs                              55.2 mW (estimate)
+Static drop, VDD and VSS           1.68% (11.8 mV), at bank B 2's supply pin
+=================================  ==========================================
+
+The SRAM share is an estimate and a pessimistic one. Sign-off adds the
+figures that the specification states for the analysis (2.0 mW for each
+256x32 and 4.5 mW for each 256x128, 25.0 mW in all) to the power that the
+SRAMs' typical Liberty gives of itself, about 30.2 mW more. The
+specification's assumption is the 25.0 mW alone, so the drop above is
+higher than that assumption gives.
+
+Routing over the macro
+----------------------
+
+The abstract obstructs M1 to M9 over the whole die, apart from the pin
+shapes, so the modem routes no signal over the macro. Signal pins are on M4
+to M6 at the die edges (see Pins), the macro's own signals use M2 to M7, and
+M8 and M9 carry its supply mesh, which the modem's grid may join along any
+strap. Where the modem's grid runs M8 or M9 straps of its own across the
+macro, they must line up with the macro's straps of the same net.
+
+SRAM figures that are estimates
+-------------------------------
+
+The SRAMs (eight ``fakeram7_256x32`` and two ``fakeram_256x128``) have a
+typical timing and power view only. Every path through them and their power
+are estimates:
+
+- Their timing is taken from the typical view at every corner, with a 10%
+  derate (5% on the cells).
+- Their hold time is the view's 50 ps on every input. The flow clocks each
+  SRAM 25 to 50 ps ahead of the registers that write it, to meet it.
+- Their power is the view's own plus the stated figures, as above.
+
+Size
+----
+
+The statement of work estimated about 50,000 placed cells. The measured
+figure at ``NUM_ENTRIES = 24`` (run r7) is 53,804 standard cells, plus 4,377
+taps and the ten SRAMs, and this is the corrected planned size. The design
+was neither padded nor cut to move it.
+
+=====================================  ======
+Cells of run r7                        Count
+=====================================  ======
+Logic (inverters included)             37,395
+Flops (scan)                           10,107
+Clock gates                            571
+Tie cells                              41
+Buffers and delay cells: hold          3,175
+Buffers: setup repair                  1,331
+Buffers: ports                         576
+Buffers: clock tree                    357
+Buffers: SRAM clocks                   20
+Buffers: scan enable and chain tails   200
+Buffers: slew and capacitance          31
+Placed cells                           53,804
+Taps                                   4,377
+=====================================  ======
+
+Synthesis gives 47,561 cells. Placement adds the port buffers, and repair,
+the clock tree and the scan stitch add the other buffers. Scan itself adds
+no cells, because each flop is replaced by its scan twin.
 
 Scan
 ----
@@ -84,7 +173,17 @@ Every flop except the SRAMs' is scanned in 16 chains, with heads on
 ``test_mode`` and ``scan_en`` are both high and ``clk`` runs at up to
 200 MHz. The chains are stitched by placement, and the scan cell's output is
 inverted, so the order and polarity of every chain are written out by the
-flow with the netlist.
+flow with the netlist (``grasse_prs_scan.txt`` in the views).
+
+================  =====  ===================================
+Chains            Flops  ``scan_out`` after that many shifts
+================  =====  ===================================
+0, 3, 6, 9, 12    631    complement of ``scan_in``
+the other eleven  632    ``scan_in``
+================  =====  ===================================
+
+Chains 8 and 9 also have inverter pairs on some links, which the file lists
+stage by stage.
 
 Hand-off views
 --------------
@@ -92,17 +191,38 @@ Hand-off views
 ``make views`` writes the GDS, the LEF abstract, the netlist, Liberty and
 SPEF at SS, TT and FF, and the SDC of both modes (``flow/README.rst``).
 
-- The Liberty views carry no on-chip-variation derate. The integrating level
-  applies its own, as the macro's sign-off applied 5% (10% on the SRAMs).
+- The Liberty views carry no on-chip-variation derate on their clock to
+  output arcs. The integrating level applies its own, as the macro's sign-off
+  applied 5% (10% on the SRAMs). Setup and hold arcs are written from paths
+  that already carry the macro's 5%, and a cell derate at the integrating
+  level does not touch them.
+- ``make views`` times the hand-off netlist and SPEF flat at SS and FF with
+  the SDC of the models and compares the worst arc of every port group with
+  the Liberty. With the clock to output arcs derated by 5%, every group
+  agrees within 0.5 ps at both corners.
 - The clock tree is held in the views as clock-tree-path arcs, so the
   integrating level must time them with a propagated clock.
-- The views were written from the functional SDC without its driving cell.
-  Timed flat that way, hold on the ``scan_in`` inputs misses by up to 10 ps
-  at SS, where the macro's own SDC, with ``BUFx2_ASAP7_75t_L`` driving every
-  input, meets it by 16 ps. The integrator's own drivers decide this, so
-  the scan inputs want a driver no stronger than that buffer, or a hold
-  buffer at the integrating level.
-- The LEF obstructs M8 and M9 over the whole die, supply pins included. The
-  modem's grid joins the mesh at the die edges, as the power plan states,
-  and not by vias dropped inside the outline.
+- The views were written from the functional SDC without its driving cell,
+  so that no driver is counted into the arcs. Input hold holds with an ideal
+  transition too (see Port timing).
+- The LEF obstructs M1 to M9 over the whole die except around its pin
+  shapes. Each pin is kept clear on its own layer by that layer's least
+  spacing (24 nm on M4 and M5, 32 nm on M6, 40 nm on M8 and M9). The VDD and
+  VSS straps are therefore open along their whole length, not only at the
+  die edges where the power plan joins them.
+- The SDC files ``grasse_prs_func.sdc`` and ``grasse_prs_shift.sdc`` are the
+  committed mode files as read in OpenSTA on the hand-off netlist and SS
+  SPEF, and written back. Their clocks, generated AXI clock, uncertainty,
+  derates, case analysis, drivers, loads and port budgets are sign-off's.
+  Two things differ. The port delays count from one named register clock
+  pin, where the committed files find the mean clock arrival when they are
+  read, and the named pin lies within 2 ps of that mean at SS and FF. The
+  files also set propagated clocks, which sign-off sets outside its SDC.
+  The committed files beside them need the sign-off procedures to be read.
+- In the shift mode, 281 ports have no timed path in OpenSTA with either
+  file. Their registers take ``SI`` in that mode, or stand behind a clock
+  gate whose test enable is held high, through which OpenSTA passes only the
+  falling clock edge. The shift file therefore names a register that the
+  rising edge reaches in OpenSTA; a register picked by another timer left
+  every port untimed there.
 - The macro is flat, so there is no hierarchy inside it to time across.

@@ -9,3 +9,11 @@ expA,no datapath region,global route,16.2,0.0,9.9,0,,56279,,60.8,1988 before rep
 r3,no datapath region (as expA),detailed route,11.0,,20.9,0,62,57285,,,58 VDD to VSS spacing markers on M8 and M9 and 4 on M4 at the bank seams
 r4,M8 and M9 straps 1.0 um apart and banks 0.192 um apart,finish,35.6,0.0,3.5,0,0,56857,8604.9,60.5,sign-off FAIL: SE slew 0.91 ns; clock slew 100 ps at TT; structure allow entries; record
 r5,slice scan-enable buffers and an own clock buffer for each SRAM,finish,32.1,0.0,8.3,0,0,57383,8657.8,60.7,sign-off PASS: setup 38.8 ps at SS and hold 6.0 ps at FF extracted; IR drop 1.72%
+r6a,die 1.6:1 (206.064 x 128.790 um) at 53.07% starting utilization,finish,21.5,0.0,7.4,0,0,56484,8568.3,60.3,same scripts as r5 on the new outline
+r6b,HB delay cells free for hold repair,finish,35.3,0.0,6.5,0,0,55702,,,hold cells 5076 (5901 in r6a); cell area not kept
+r6c,scan stitch by clock branch,finish,49.1,0.0,8.5,0,0,53942,8330.2,59.3,hold cells 3304; scan-link hold cells 2697 in r5
+r6d,input hold repaired with an ideal input transition,finish,19.6,0.0,9.3,0,0,54316,,,hold cells 3927; 572 of 612 SRAM inputs with hold cells
+r6e,SRAM clock buffers moved up the tree to arrive no later than their writers,finish,38.0,0.0,9.3,0,0,54182,,,hold cells 3755; 578 hold cells on SRAM inputs
+r6,SRAM clock buffers moved up the tree to lead their writers by 25 ps,finish,31.6,0.0,2.8,0,0,54135,8336.1,59.4,sign-off FAIL on record only (cell area moved); setup 40.5 ps at SS and hold 9.3 ps at FF extracted; port-register skew 21.6 ps
+r6f,moved SRAM buffers stand beside the tree,finish,19.6,0.0,9.7,0,0,53991,,,rejected on the flow's timing: 131 ps of slew at an SRAM clock pin at TT (limit 60)
+r7,a driver buffer beside the tree and the SRAM buffer at its pin,finish,49.1,0.0,9.2,0,0,53804,8312.0,59.3,sign-off PASS: setup 55.3 ps at SS and hold 9.1 ps at FF extracted; port-register skew 10.4 ps; IR drop 1.68%

@@ -1,15 +1,15 @@
 name,figure,value
 grasse_prs,bench_latency_cycles,1587
 grasse_prs,bench_symbol_cycles,1316
-grasse_prs,cell_area_um2,8657.76
-grasse_prs,core_area_um2,23731.3
-grasse_prs,die_area_um2,26561.1
+grasse_prs,cell_area_um2,8312.01
+grasse_prs,core_area_um2,23720.5
+grasse_prs,die_area_um2,26539
 grasse_prs,excepted_endpoints,0
 grasse_prs,exceptions,4
-grasse_prs,hold_slack_ns,0.006039
+grasse_prs,hold_slack_ns,0.009101
 grasse_prs,period_ns,0.941
-grasse_prs,power_mw,76.4811
-grasse_prs,setup_slack_ns,0.038832
+grasse_prs,power_mw,75.8244
+grasse_prs,setup_slack_ns,0.055325
 grasse_prs,synth_cells,47561
 grasse_prs,timed_endpoints,43474
-grasse_prs,wire_length_um,509000
+grasse_prs,wire_length_um,501039

@@ -123,3 +123,10 @@ placed checks in CI      PASS: no unconstrained endpoint, no          an SDC wit
 
 The scan shift is zero-delay and checks shifting only, not capture. The
 four-state check holds the inputs idle after reset.
+
+Layouts r6 and r7
+-----------------
+
+The whole sign-off ran on r6 (all checks but the record passed) and, with
+``--record``, on r7 (SIGNOFF PASS). Both runs and the changes between them
+are in Closure on the 1.6:1 die (``runs/closure.rst``).
