@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks FORCE
+.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table FORCE
 all: finish views
 
 # SYNTHESIS
@@ -317,10 +317,16 @@ input-hold: $(BUILD)/final/grasse_prs.def
 	if [ $$failed -ne 0 ]; then echo "input-hold: FAIL"; exit 1; fi; echo "input-hold: PASS"
 
 # SIGN-OFF
+# The views and the input-hold check read sign-off's parasitics from its
+# folder, build/flow/signoff/grasse_prs.
 signoff: finish
-	signoff run signoff/grasse_prs.toml --out $(BUILD)/signoff
+	signoff run signoff/grasse_prs.toml --out $(BUILD)/signoff/grasse_prs
 	$(MAKE) own-checks
 	$(MAKE) views
+
+# The release bars on the same layout, after make signoff
+release: finish
+	signoff run signoff/grasse_prs.toml --release --out $(BUILD)/release/grasse_prs
 
 early: place
 	signoff run signoff/grasse_prs.toml --early $(BUILD)/place/grasse_prs.def
