@@ -319,14 +319,15 @@ input-hold: $(BUILD)/final/grasse_prs.def
 # SIGN-OFF
 # The views and the input-hold check read sign-off's parasitics from its
 # folder, build/flow/signoff/grasse_prs.
+SIGNOFF_JOBS ?= 8
 signoff: finish
-	signoff run signoff/grasse_prs.toml --out $(BUILD)/signoff/grasse_prs
+	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs
 	$(MAKE) own-checks
 	$(MAKE) views
 
 # The release bars on the same layout, after make signoff
 release: finish
-	signoff run signoff/grasse_prs.toml --release --out $(BUILD)/release/grasse_prs
+	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs
 
 early: place
 	signoff run signoff/grasse_prs.toml --early $(BUILD)/place/grasse_prs.def
