@@ -1,13 +1,14 @@
 grasse_prs integration notes
 ============================
 
-These notes are for the team that places grasse_prs in the modem. The
-ports and registers are in ``doc/interface.rst``.
+These notes are for the team that places grasse_prs in the modem, and
+describe release 1.0 (run r7, signed off). The ports and registers are in
+``doc/interface.rst``.
 
 Clock and enable
 ----------------
 
-- One clock, ``clk``, enters the macro at the north edge near x 94 um. The
+- One clock, ``clk``, enters the macro at the north edge at x 103.068 um. The
   macro is closed at 941 ps at SS, 0.63 V, 100 C, with hold also checked at
   FF.
 - ``aclken`` must be high in every other ``clk`` cycle, in the cycle whose
@@ -29,6 +30,14 @@ Resets
   that need the core return SLVERR, and the pass-through keeps running.
 - During an AXI reset the AXI ports show no ready or valid and ``irq`` is
   low. The core finishes the occasions that it has already scheduled.
+
+At start-up, ``clk`` runs with ``aclken`` high in every other cycle while
+both resets are held low, for at least two cycles of ``clk`` and two AXI
+edges. Each reset is registered once, so it takes effect, and ends, one
+cycle of its clock late. They may be released in either order. Until
+``rst_n`` is released, AXI accesses that need the core complete with
+SLVERR. The twiddle RAM is then loaded over AXI before the first doorbell
+(Firmware sequence), because no reset clears or fills it.
 
 Pins
 ----
@@ -94,8 +103,8 @@ macro is held to 3% of the supply, as the specification asks. That limit is
 the macro's share; the modem's own grid down to the macro's edge must fit
 its drop on top of it, since the two add.
 
-Sign-off's figures for run r7, at TT with the activity of the sustained
-workload:
+Sign-off's figures for release 1.0 (run r7), at TT with the activity of the
+sustained workload:
 
 =================================  ==========================================
 Figure                             Value
