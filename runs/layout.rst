@@ -99,9 +99,9 @@ Slack is from the flow's own extraction. The tree's latency and skew are the
 builder's report at SS, before repair. At both corners the port registers
 stay within 10.3 ps of the mean clock arrival.
 
-The picture of the routed layout, ``doc/images/layout.png``, is drawn from
+The picture of the routed layout, ``doc/images/layout.png``, was drawn from
 the r5 DEF by ``make doc/images/layout.png``, with the supply nets and M8 and
-M9 left out.
+M9 left out. It now shows r7 (``runs/closure.rst``).
 
 Not checked here
 ----------------
