@@ -205,7 +205,10 @@ Power                       76.5 mW         75.8 mW
 The own checks passed on r7 (``make own-checks``): the scan shift through
 16 chains of 631 to 632 flops, the four-state reset check, input hold as
 above, and the clock-gating share (571 gates, 7,582 of 10,107 flops behind
-one, 75.0%).
+one, 75.0%). The clock-gating check was seen to fail on a copy of the
+netlist with one gate's output net renamed (14 flops whose clock no longer
+traces to ``clk``) and with a floor of 76%; the input-hold check on r5, as
+above; and the floorplan check on the r5 DEF, whose die is 1.560:1.
 
 Not checked here
 ----------------
