@@ -2,35 +2,69 @@
 import argparse
 import collections
 import glob
+import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
 
 
-# A window's place is the median of its layers' extents, on a 2 um grid. The
-# layers that run across the die (rails, straps) are cut to the window in one
-# direction only, so the median, not the union, gives the window.
+# Sign-off cuts the die into windows of 10 um or a little less, one grid
+# cell each, and writes each window's shapes with a margin round it. The
+# supply straps of M7 run north to south and those of M6 east to west over
+# the whole die, macros included, so the window's columns are those of its M7
+# shapes and its rows those of its M6 shapes. Front-end layers are no guide:
+# over a macro they lie only in a sliver at its edge.
+WINDOW_UM = 10.0
+COLUMN_LAYER = (70, 0)
+ROW_LAYER = (60, 0)
+
+
+def window_grid(die_width, die_height):
+    return math.ceil(die_width / WINDOW_UM), math.ceil(die_height / WINDOW_UM)
+
+
+def window_of(x, y, die_width, die_height):
+    columns, rows = window_grid(die_width, die_height)
+    column = min(columns - 1, max(0, int(x / (die_width / columns))))
+    row = min(rows - 1, max(0, int(y / (die_height / rows))))
+    return column, row
+
+
 def window_place(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    boxes = []
+    die = top.dbbox()
+    extents = {}
     for layer in layout.layer_indexes():
-        box = db.Box()
-        for shape in top.shapes(layer).each():
-            box += shape.bbox()
-        if not box.empty():
-            boxes.append(box.to_dtype(layout.dbu))
-    if not boxes:
-        raise ValueError(f"{path} has no shapes in its top cell")
+        info = layout.get_info(layer)
+        key = (info.layer, info.datatype)
+        if key in (COLUMN_LAYER, ROW_LAYER):
+            box = db.Box()
+            for shape in top.shapes(layer).each():
+                box += shape.bbox()
+            if not box.empty():
+                extents[key] = box.to_dtype(layout.dbu)
+    if set(extents) != {COLUMN_LAYER, ROW_LAYER}:
+        raise ValueError(f"{path} has no shapes on M7 or M6 in its top cell")
+    middle_x = extents[COLUMN_LAYER].center().x
+    middle_y = extents[ROW_LAYER].center().y
+    return window_of(middle_x, middle_y, die.width(), die.height()), (die.width(), die.height())
 
-    def snap(values):
-        return round(statistics.median(values) / 2) * 2
 
-    return (snap([b.left for b in boxes]), snap([b.bottom for b in boxes]),
-            snap([b.right for b in boxes]), snap([b.top for b in boxes]))
+def run_windows(run):
+    windows = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+    if not windows:
+        raise ValueError(f"{run} has no drc windows")
+    places = set()
+    die = None
+    for window in windows:
+        place, die = window_place(window)
+        places.add(place)
+    if len(places) != len(windows):
+        raise ValueError(f"{run}: {len(windows)} windows but {len(places)} places")
+    return places, die
 
 
 def read_markers(path):
@@ -55,15 +89,16 @@ def main():
     covered = set()
     all_markers = set()
     by_run = {}
+    die = None
     for run in arguments.runs:
-        windows = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         violations = os.path.join(run, "drc", "violations.txt")
-        if not windows or not os.path.isfile(violations):
-            print(f"drc_windows: FAIL {run} has no drc windows or no violations.txt")
+        if not os.path.isfile(violations):
+            print(f"drc_windows: FAIL {run} has no violations.txt")
             return 1
-        places = {window_place(window) for window in windows}
-        if len(places) != len(windows):
-            print(f"drc_windows: FAIL {run}: {len(windows)} windows but {len(places)} places")
+        try:
+            places, die = run_windows(run)
+        except ValueError as error:
+            print(f"drc_windows: FAIL {error}")
             return 1
         markers = read_markers(violations)
         new = len(places - covered)
@@ -78,8 +113,15 @@ def main():
     print("drc_windows: markers by rule, each run and all of them (the same marker once)")
     for rule in rules:
         print(f"  {rule:14s} " + " ".join(f"{by_run[run][rule]:7d}" for run in arguments.runs) + f"  {union[rule]:7d}")
+    columns, rows = window_grid(*die)
+    if columns * rows != arguments.total:
+        print(f"drc_windows: FAIL a die of {die[0]:.3f} x {die[1]:.3f} um has {columns * rows} windows, not {arguments.total}")
+        return 1
     print(f"drc_windows: {len(covered)} of {arguments.total} windows run "
           f"({100 * len(covered) / arguments.total:.0f}%), {len(all_markers)} distinct markers in {len(rules)} rules")
+    print("drc_windows: windows by column (west to east) and row (north at the top), x run, . not run")
+    for row in reversed(range(rows)):
+        print(f"  {row:2d} " + "".join("x" if (column, row) in covered else "." for column in range(columns)))
     return 0
 
 
