@@ -38,8 +38,10 @@ Findings
      - Pass-5 depth 12, each group's word read while its first tap is in
        flight. Margin 8 cycles; capture and crossbar merge first if timing
        needs a stage.
-     - Bench figure ``latency_cycles`` on one full symbol at window start 0
-       and 200; the spec's depth table against the RTL.
+     - Bench figure ``latency_cycles`` on one 1,024-RE symbol (COMB 6,
+       PRB_COUNT 512) at window start 0 and 200 (``latency``), and
+       ``symbol_cycles`` on 1,024-RE symbols (``workload``); the spec's
+       depth table against the RTL.
    * - DR-3
      - serious
      - A slot freed only at the resource's last symbol leaks when that
@@ -73,7 +75,9 @@ Findings
      - Each context copies every field it needs at selection; tags match
        contexts, not entries.
      - Bench: AXI reset mid-occasion; entry rewritten after the reset;
-       window start of an in-flight entry rewritten.
+       window start of an in-flight entry rewritten; an evaluation of 24
+       candidates stopped by an AXI reset in step 1 and in step 3
+       (``axi_reset``).
    * - DR-7
      - serious
      - Slice columns between two bank rows had 107 rows for a 128-bit stage
@@ -89,7 +93,9 @@ Findings
      - Counters and status are core-domain levels that AXI reads sample;
        ``irq`` is an AXI-domain register.
      - Bench: drops on consecutive selection cycles and results in each
-       ``aclken`` phase, exact counts and ``irq``.
+       ``aclken`` phase, exact counts and ``irq``; ``IRQ_STATUS`` clears
+       aimed at a drop and at a result in each phase; ``ABANDON_COUNT``
+       to saturation (``irq_counters``).
    * - DR-9
      - moderate
      - "Same layer and a shared symbol" drops five of six comb-6 resources
@@ -155,10 +161,13 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
 
 - DR-1: closed by the ``priority`` run.
 - DR-2: closed by ``latency`` and ``workload``: ``latency_cycles`` 1,587,
-  ``symbol_cycles`` 1,316, both against 1,600.
+  ``symbol_cycles`` 1,316, both against 1,600. With 1,024-RE symbols in
+  place of 1,023-RE ones both figures are unchanged (sign-off bench check,
+  run ``bench_new``), because both symbols take 256 beats.
 - DR-3: closed by ``repetitions`` and ``slot_wrap``.
 - DR-4, DR-5, R2-2: closed by ``core_reset``.
-- DR-6: closed by ``axi_reset``.
+- DR-6: closed by ``axi_reset``, which also stops an evaluation with an AXI
+  reset.
 - DR-7: the slice columns fit (rows used against 339 available for every
   column) and stay on their sites at placement (floorplan check, run P3 in
   ``runs/trial_placement.rst``). The check after routing is still open.

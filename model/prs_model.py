@@ -33,8 +33,7 @@ TW_DATA2 = 0x02C
 ENTRY_BASE = 0x100
 DROP_COUNT_BASE = 0x400
 
-# The specification does not say how a write to a read-only register is
-# answered. The model refuses it like an unlisted address.
+# A write to a read-only register is refused like one to an unlisted address
 READ_ONLY_WRITE_RESP = SLVERR
 
 
@@ -504,8 +503,12 @@ class Block:
     doorbell for the slot a context already holds leaves that context as it
     is; several open contexts that match one tag give the lowest-numbered;
     an abandoned symbol still counts as accepted for the in-order rule;
-    IRQ_STATUS.RESULT is set when a word enters the queue; a write to a
-    read-only register is answered with READ_ONLY_WRITE_RESP (SLVERR).
+    IRQ_STATUS.RESULT is set when a word enters the queue.
+
+    Timing enters in two places only, as arguments that the caller takes
+    from the block's cycles: the number of candidates that an evaluation
+    has taken when an AXI reset stops it (doorbell), and the events that
+    an IRQ_STATUS clear meets in its own cycle (clear_irq_status).
     """
 
     def __init__(self, num_entries=16):
@@ -561,6 +564,16 @@ class Block:
         return list(self._results)
 
     # REGISTERS
+    def clear_irq_status(self, mask, meets=0):
+        """An IRQ_STATUS write of mask; the bits in meets had an event in the clear's own cycle.
+
+        The event wins, so those bits stay set.
+        """
+        if self.core_in_reset:
+            return SLVERR
+        self.irq_status = (self.irq_status & ~mask & 0x1F) | (meets & 0x1F)
+        return OKAY
+
     def _entry_address(self, addr):
         if ENTRY_BASE <= addr < ENTRY_BASE + 16 * self.num_entries:
             return (addr - ENTRY_BASE) >> 4, (addr >> 2) & 3
@@ -594,10 +607,7 @@ class Block:
         if addr == DOORBELL:
             return self.doorbell(data & 0x1FFFF)
         if addr == IRQ_STATUS:
-            if self.core_in_reset:
-                return SLVERR
-            self.irq_status &= ~data & 0x1F
-            return OKAY
+            return self.clear_irq_status(data)
         if addr == IRQ_ENABLE:
             self.irq_enable = data & 0x1F
             return OKAY
@@ -667,17 +677,39 @@ class Block:
         return {IRQ_STATUS: self.irq_status, MISS_COUNT: self.miss_count, ABANDON_COUNT: self.abandon_count}[addr], OKAY
 
     # EVALUATION
-    def doorbell(self, slot):
-        """Accept a doorbell for slot and run the whole evaluation; returns the response."""
+    def doorbell(self, slot, stop_after=None):
+        """Accept a doorbell for slot and run the evaluation; returns the response.
+
+        stop_after is the number of candidates taken in rank order before an
+        AXI reset stops the evaluation (0 stops it once step 1 is done). Such
+        an evaluation keeps what it decided and does not set EVAL_DONE. The
+        caller applies axi_reset() itself.
+        """
         if self.axi_in_reset:
             raise RuntimeError("AXI domain in reset")
         if self.core_in_reset or not 0 <= slot < slots(self.numerology):
             return SLVERR
         self.doorbell_slot = slot
-        self._evaluate(slot)
+        self._evaluate(slot, stop_after)
         return OKAY
 
-    def _evaluate(self, n):
+    def candidates(self, slot):
+        """Entry indices of the candidates for slot, in rank order."""
+        return [cand.index for cand in self._candidates(slot)]
+
+    def _candidates(self, n):
+        total = slots(self.numerology)
+        candidates = []
+        for index, e in enumerate(self.entries):
+            if not e.valid:
+                continue
+            d = ((n - e.slot_offset) % total) % e.period
+            if d < e.repetitions:
+                candidates.append(Candidate(index, e, d, (n - d) % total))
+        candidates.sort(key=lambda c: (c.entry.priority, c.entry.deadline - c.d, c.index))
+        return candidates
+
+    def _evaluate(self, n, stop_after=None):
         mu = self.numerology
         total = slots(mu)
 
@@ -689,19 +721,11 @@ class Block:
                 self.irq_status |= IRQ_MISS
                 self._finish(ctx)
 
-        # candidates
-        candidates = []
-        for index, e in enumerate(self.entries):
-            if not e.valid:
-                continue
-            d = ((n - e.slot_offset) % total) % e.period
-            if d < e.repetitions:
-                candidates.append(Candidate(index, e, d, (n - d) % total))
-
-        # ranking and greedy accept
-        candidates.sort(key=lambda c: (c.entry.priority, c.entry.deadline - c.d, c.index))
+        # ranking and greedy accept, up to an AXI reset
         accepted = []
-        for cand in candidates:
+        for taken, cand in enumerate(self._candidates(n)):
+            if taken == stop_after:
+                return
             holder = next(
                 (c for c in self.contexts if c.state == "open" and c.entry == cand.index and c.s0 == cand.s0),
                 None,
@@ -719,7 +743,8 @@ class Block:
                     accepted.append(cand)
                     self._allocate(free, cand, n, total)
 
-        self.irq_status |= IRQ_EVAL_DONE
+        if stop_after is None:
+            self.irq_status |= IRQ_EVAL_DONE
 
     def _drop(self, cand, holder):
         self.drop_count[cand.index] = _saturating_increment(self.drop_count[cand.index])

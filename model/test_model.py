@@ -666,6 +666,61 @@ def sched_close_without_symbol():
     expect(open_contexts(block)[0].partial, "a context opened at d > 0 is partial at once")
 
 
+def stopped_evaluation(stop_after):
+    """Slot 10 after an AXI reset stops its evaluation once stop_after candidates are taken."""
+    block = pm.Block(24)
+    program(block, 20, make_entry(layer=3, period=40, slot_offset=5, deadline=4))
+    program(block, 21, make_entry(layer=3, priority=15, repetitions=2, period=40, slot_offset=9, deadline=4, comb=12,
+                                  comb_offset=5))
+    block.doorbell(5)
+    block.doorbell(9)
+    block.write(pm.ENTRY_BASE + 16 * 20, 0)
+    for index, (layer, priority, offset) in enumerate(((0, 1, 0), (0, 2, 0), (1, 3, 0), (0, 4, 1), (1, 5, 0))):
+        program(block, index, make_entry(layer=layer, priority=priority, comb_offset=offset, period=40, slot_offset=10))
+    block.irq_status = 0
+    expect(block.candidates(10) == [0, 1, 2, 3, 4, 21], "candidates of slot 10 in rank order")
+    block.doorbell(10, stop_after=stop_after)
+    return block
+
+
+@check
+def sched_axi_reset_stops_evaluation():
+    full = stopped_evaluation(None)
+    expect(full.irq_status & pm.IRQ_EVAL_DONE, "a whole evaluation sets EVAL_DONE")
+
+    block = stopped_evaluation(0)
+    expect(block.miss_count == 1 and fields_of(block)[0]["missed"], "step 1 completes: the passed deadline is missed")
+    expect(block.irq_status == pm.IRQ_MISS | pm.IRQ_RESULT, "no EVAL_DONE and no DROP")
+    expect(block.drop_count[:5] == [0] * 5 and len(open_contexts(block)) == 1, "nothing allocated or dropped")
+    expect(open_contexts(block)[0].slot == 9 and open_contexts(block)[0].repetition == 0, "nothing moved")
+
+    block = stopped_evaluation(2)
+    expect(block.drop_count[:5] == [0, 1, 0, 0, 0], "the second candidate dropped, the later ones not")
+    expect(sorted(c.entry for c in open_contexts(block)) == [0, 21], "the first candidate allocated")
+    expect(block.contexts[1].slot == 9, "the held occasion ranked last is not moved")
+    expect(block.irq_status & pm.IRQ_DROP and not block.irq_status & pm.IRQ_EVAL_DONE, "DROP set, EVAL_DONE not")
+
+    block = stopped_evaluation(6)
+    expect(block.drop_count == full.drop_count and block.read(pm.STATUS) == full.read(pm.STATUS), "every candidate taken")
+    expect(block.contexts[1].slot == 10 and block.contexts[1].repetition == 1, "the held occasion moved")
+    expect(block.irq_status == full.irq_status & ~pm.IRQ_EVAL_DONE, "only EVAL_DONE differs")
+
+
+@check
+def irq_clear_meets_event():
+    block = pm.Block()
+    program(block, 0, make_entry(priority=0))
+    program(block, 1, make_entry(priority=1))
+    block.doorbell(0)
+    expect(block.read(pm.IRQ_STATUS)[0] == pm.IRQ_DROP | pm.IRQ_EVAL_DONE, "drop and evaluation done")
+    expect(block.clear_irq_status(0x1F, meets=pm.IRQ_DROP) == pm.OKAY, "clear written")
+    expect(block.read(pm.IRQ_STATUS)[0] == pm.IRQ_DROP, "the event in the clear's cycle keeps its bit")
+    block.write(pm.IRQ_STATUS, pm.IRQ_DROP)
+    expect(block.read(pm.IRQ_STATUS)[0] == 0, "a clear after the event clears it")
+    block.core_reset(hold=True)
+    expect(block.clear_irq_status(0x1F, meets=pm.IRQ_DROP) == pm.SLVERR, "refused in core reset")
+
+
 # INTAKE
 @check
 def intake_in_order():
@@ -850,7 +905,12 @@ MUTANTS = [
     ("slot offset rule", "and e.slot_offset < e.period", "and e.slot_offset <= e.period"),
     ("start slot bits", "(start_slot & 0x1FFFF) << 47", "(start_slot & 0x1FFFF) << 46"),
     ("TW_INDEX holds", "self.tw_index = (self.tw_index + 1) & 0xFF", "self.tw_index = self.tw_index"),
-    ("IRQ write sets", "self.irq_status &= ~data & 0x1F", "self.irq_status &= data & 0x1F"),
+    ("IRQ write sets", "self.irq_status & ~mask & 0x1F", "self.irq_status & mask & 0x1F"),
+    ("clear beats a meeting event", "| (meets & 0x1F)", "| 0"),
+    ("AXI reset ignored", "            if taken == stop_after:\n                return\n", "            if False:\n                return\n"),
+    ("AXI reset after one more", "            if taken == stop_after:", "            if stop_after is not None and taken == stop_after + 1:"),
+    ("stopped evaluation done", "        if stop_after is None:\n            self.irq_status |= IRQ_EVAL_DONE", "        if True:\n            self.irq_status |= IRQ_EVAL_DONE"),
+    ("AXI reset skips step 1", "        # deadline check\n        for ctx in self.contexts:", "        # deadline check\n        for ctx in (self.contexts if stop_after != 0 else []):"),
     ("CONTROL unguarded", "if any(e.valid for e in self.entries):\n                return SLVERR", "if False:\n                return SLVERR"),
     ("subcarriers ignored", "return a.comb_offset % math.gcd(a.comb, b.comb) == b.comb_offset % math.gcd(a.comb, b.comb)", "return True"),
     ("priority reversed", "key=lambda c: (c.entry.priority,", "key=lambda c: (-c.entry.priority,"),

@@ -16,6 +16,11 @@ module grasse_prs_tb;
   localparam logic [7:0] OP_PHASE       = 8'h0a;
   localparam logic [7:0] OP_END         = 8'h0b;
   localparam logic [7:0] OP_EXPECT_IRQ  = 8'h0c;
+  localparam logic [7:0] OP_LEARN       = 8'h0d;
+  localparam logic [7:0] OP_AIM_WRITE   = 8'h0e;
+  localparam logic [7:0] OP_AIM_CHECK   = 8'h0f;
+  localparam logic [7:0] OP_AXI_RESET_AT = 8'h10;
+  localparam logic [7:0] OP_EVAL_SPAN   = 8'h11;
 
   // LIMITS AND FIGURES
   // Latency counts to the last accumulator write, which the ports show only
@@ -29,6 +34,8 @@ module grasse_prs_tb;
   localparam int BEAT_WORDS         = 1 << 17;
   localparam int RESULT_WORDS       = 1 << 12;
   localparam int MAX_FAILURES       = 100;
+  localparam int AIMS               = 8;
+  localparam int EDGE_WAIT_LIMIT    = 20000;  // cycles to wait for a port edge that the script expects
 
   // CLOCK AND CONTROL
   real         period_ns;
@@ -144,6 +151,22 @@ module grasse_prs_tb;
   longint       symbol_time [$];
   int           symbol_group [$];
   int           symbol_steady [$];
+
+  // PORT TIMES
+  // Cycle numbers are those of the rising edge that opens the cycle, so an
+  // output registered at the end of cycle N is first seen in cycle N + 1.
+  longint       write_start_cycle;     // awvalid of the last write driven
+  longint       write_response_cycle;  // first cycle with its bvalid high
+  longint       bvalid_rise;
+  longint       beats_start_cycle;     // edge that took the first beat of the last burst
+  longint       res_rise [$];          // first cycles of res_valid high
+  longint       ready_fall [$];        // first cycles of re_ready low
+  longint       ready_rise [$];        // first cycles of re_ready high
+  int           aim_offset [AIMS];
+  bit           aim_learned [AIMS];
+  longint       aim_reference;
+  longint       aim_clear;
+  longint       aim_event;
 
   // REPORTING
   // The calling process parks after $finish, so nothing runs or prints
@@ -264,6 +287,51 @@ module grasse_prs_tb;
       res_data_prev  = res_data;
     end
   end
+
+  // PORT EDGES
+  initial begin
+    bit res_valid_seen;
+    bit ready_seen;
+    bit bvalid_seen;
+    res_valid_seen = 1'b0;
+    ready_seen     = 1'b0;
+    bvalid_seen    = 1'b0;
+    forever begin
+      at_sample();
+      if (started) begin
+        if (res_valid === 1'b1 && !res_valid_seen) res_rise.push_back(cycle);
+        if (re_ready === 1'b1 && !ready_seen) ready_rise.push_back(cycle);
+        if (re_ready !== 1'b1 && ready_seen) ready_fall.push_back(cycle);
+        if (s_axi_bvalid === 1'b1 && !bvalid_seen) bvalid_rise = cycle;
+      end
+      bvalid_seen    = s_axi_bvalid === 1'b1;
+      res_valid_seen = res_valid === 1'b1;
+      ready_seen     = re_ready === 1'b1;
+    end
+  end
+
+  // Earliest recorded edge after a cycle, or -1
+  function automatic longint find_edge(input int kind, input longint after);
+    longint found;
+    found = -1;
+    case (kind)
+      0: for (int i = res_rise.size() - 1; i >= 0 && res_rise[i] > after; i--) found = res_rise[i];
+      1: for (int i = ready_fall.size() - 1; i >= 0 && ready_fall[i] > after; i--) found = ready_fall[i];
+      default: for (int i = ready_rise.size() - 1; i >= 0 && ready_rise[i] > after; i--) found = ready_rise[i];
+    endcase
+    return found;
+  endfunction
+
+  task automatic wait_edge(input int kind, input longint after, input string name, output longint found);
+    longint limit;
+    limit = cycle + EDGE_WAIT_LIMIT;
+    found = find_edge(kind, after);
+    while (found < 0 && cycle < limit) begin
+      at_drive();
+      found = find_edge(kind, after);
+    end
+    if (found < 0) fail($sformatf("no %s edge after cycle %0d", name, after));
+  endtask
 
   // RESET AGES
   initial begin
@@ -393,6 +461,7 @@ module grasse_prs_tb;
         end
         first_of_command = 1'b0;
       end
+      if (index == first) beats_start_cycle = cycle + 1;
       at_drive();
       re_valid = 1'b0;
       in_burst++;
@@ -420,6 +489,7 @@ module grasse_prs_tb;
     s_axi_wstrb   = strobe;
     s_axi_awvalid = skew != 2;
     s_axi_wvalid  = skew != 1;
+    write_start_cycle = cycle;
     address_done  = 1'b0;
     data_done     = 1'b0;
     waited        = 0;
@@ -455,6 +525,7 @@ module grasse_prs_tb;
         stop();
       end
     end
+    write_response_cycle = bvalid_rise;
     if (check && s_axi_bresp !== response)
       fail($sformatf("write %h = %h: bresp %0d, expected %0d", address, data, s_axi_bresp, response));
     axi_drive();
@@ -530,6 +601,105 @@ module grasse_prs_tb;
     repeat (low_cycles) axi_drive();
     s_axi_aresetn = 1'b1;
     repeat (after_cycles) axi_drive();
+  endtask
+
+  // AIMED REQUESTS
+  // The core takes an AXI request only in the cycle after an AXI edge, which
+  // is an even cycle here (aclken_q high). A write's request reaches the core
+  // at the edge that raises bvalid, so the cycle of a clear is the first one
+  // with bvalid high. A rehearsal gives the cycle of the event from the
+  // result port, as an offset from a reference that the repeat shares.
+  function automatic string meeting(input longint event_cycle, input longint clear_cycle);
+    case (event_cycle - clear_cycle)
+      0:       return "same cycle";
+      1:       return "event one cycle after the clear, same AXI cycle";
+      -1:      return "event one cycle before the clear";
+      -2:      return "event two cycles before the clear";
+      default: return $sformatf("event %0d cycles from the clear", event_cycle - clear_cycle);
+    endcase
+  endfunction
+
+  task automatic learn_event(input int aim, input bit from_beats, input int delay);
+    longint reference;
+    longint rise;
+    reference = from_beats ? beats_start_cycle : write_start_cycle;
+    wait_edge(0, reference, "res_valid", rise);
+    if (rise >= 0) begin
+      aim_offset[aim]  = int'(rise - delay - reference);
+      aim_learned[aim] = 1'b1;
+      $display("aim %0d rehearsal: reference cycle %0d, res_valid from cycle %0d, event in cycle %0d, offset %0d",
+               aim, reference, rise, rise - delay, aim_offset[aim]);
+    end
+  endtask
+
+  task automatic aimed_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input logic [1:0] response, input int aim, input bit from_beats, input bit phase,
+                             input bit control);
+    longint start;
+    int     latency;
+    aim_reference = from_beats ? beats_start_cycle : write_start_cycle;
+    latency       = int'(write_response_cycle - write_start_cycle);
+    aim_event     = aim_reference + aim_offset[aim];
+    if (!aim_learned[aim]) fail($sformatf("aim %0d used before its rehearsal", aim));
+    if ((aim_event[0] == 1'b0) != phase)
+      fail($sformatf("aim %0d: event in cycle %0d, not in the aclken_q %0b phase", aim, aim_event, phase));
+    if (phase) aim_clear = aim_event + (control ? 2 : 0);
+    else       aim_clear = aim_event + (control ? 1 : -1);
+    start = aim_clear - latency;
+    if (start <= cycle) begin
+      fail($sformatf("aim %0d: write would start in cycle %0d, now %0d", aim, start, cycle));
+    end else begin
+      while (cycle < start - 1) at_drive();
+      axi_write(address, data, strobe, response, 0, 0, 1'b1);
+      if (write_response_cycle != aim_clear)
+        fail($sformatf("aim %0d: clear taken in cycle %0d, aimed at %0d", aim, write_response_cycle, aim_clear));
+    end
+    $display("aim %0d: write %h = %h from cycle %0d, clear in cycle %0d, event expected in cycle %0d (%s)", aim,
+             address, data, start, write_response_cycle, aim_event, meeting(aim_event, aim_clear));
+  endtask
+
+  task automatic check_aim(input int delay);
+    longint rise;
+    longint seen;
+    wait_edge(0, aim_reference, "res_valid", rise);
+    seen = rise - delay;
+    $display("aim check: clear in cycle %0d (aclken_q %0b), event in cycle %0d (aclken_q %0b, res_valid from %0d): %s",
+             aim_clear, !aim_clear[0], seen, !seen[0], rise, meeting(seen, aim_clear));
+    if (seen != aim_event) fail($sformatf("aimed event moved from cycle %0d to %0d", aim_event, seen));
+  endtask
+
+  // Evaluation stopped by an AXI reset: the reset is driven at a cycle
+  // counted from the one in which the core took the doorbell
+  longint interrupted_doorbell;
+
+  task automatic axi_reset_at(input int low_cycles, input int eval_cycle, input int taken, input int candidates);
+    longint target;
+    string  note;
+    note = taken == 0 ? " (step 1 complete)" : "";
+    interrupted_doorbell = write_response_cycle;
+    target = write_response_cycle + eval_cycle;
+    // Commands return at a drive point, so the current cycle can still be driven
+    if (target < cycle) begin
+      fail($sformatf("AXI reset aimed at cycle %0d, now %0d", target, cycle));
+    end else if (target > cycle) begin
+      while (cycle < target - 1) at_drive();
+      axi_drive();
+    end
+    if (cycle != target || !aclken) fail($sformatf("AXI reset in cycle %0d, aimed at %0d", cycle, target));
+    $display("axi reset: doorbell taken in cycle %0d, s_axi_aresetn low from cycle %0d (evaluation cycle %0d) for %0d AXI cycles; model stops after %0d of %0d candidates%s",
+             interrupted_doorbell, cycle, cycle - interrupted_doorbell, low_cycles, taken, candidates, note);
+    axi_reset(low_cycles, 0);
+  endtask
+
+  task automatic eval_span(input bit interrupted);
+    longint taken;
+    longint fall;
+    longint rise;
+    taken = interrupted ? interrupted_doorbell : write_response_cycle;
+    wait_edge(1, taken, "re_ready fall", fall);
+    wait_edge(2, fall, "re_ready rise", rise);
+    $display("evaluation from cycle %0d: re_ready low from cycle %0d, high again in cycle %0d (evaluation cycle %0d), %0d cycles low",
+             taken, fall, rise, rise - taken, rise - fall);
   endtask
 
   // GLOBAL WATCHDOG
@@ -620,6 +790,12 @@ module grasse_prs_tb;
     result_phase_seen[0] = 1'b0;
     result_phase_seen[1] = 1'b0;
     for (int i = 0; i < RESULT_WORDS; i++) matched[i] = 1'b0;
+    for (int i = 0; i < AIMS; i++) aim_learned[i] = 1'b0;
+    write_start_cycle    = 0;
+    write_response_cycle = 0;
+    bvalid_rise          = 0;
+    beats_start_cycle    = 0;
+    interrupted_doorbell = 0;
     for (int i = 0; i < SCRIPT_WORDS; i++) script[i] = {OP_END, 120'd0};
 
     // case files
@@ -699,6 +875,11 @@ module grasse_prs_tb;
           if (irq !== arg1[0]) fail($sformatf("irq %0b, expected %0b", irq, arg1[0]));
           at_drive();
         end
+        OP_LEARN: learn_event(arg0[2:0], arg0[8], arg1);
+        OP_AIM_WRITE: aimed_write(arg0[11:0], arg1, arg0[15:12], arg0[17:16], arg2[2:0], arg2[8], arg2[9], arg2[10]);
+        OP_AIM_CHECK: check_aim(arg1);
+        OP_AXI_RESET_AT: axi_reset_at(arg1, arg2, arg3[15:0], arg3[31:16]);
+        OP_EVAL_SPAN: eval_span(arg0[0]);
         OP_END: finish_run(arg1);
         default: begin
           $display("BENCH FAIL unknown opcode %h at %0d", opcode, pc);

@@ -30,11 +30,23 @@ OP_RES_READY = 0x09
 OP_PHASE = 0x0A
 OP_END = 0x0B
 OP_EXPECT_IRQ = 0x0C
+OP_LEARN = 0x0D
+OP_AIM_WRITE = 0x0E
+OP_AIM_CHECK = 0x0F
+OP_AXI_RESET_AT = 0x10
+OP_EVAL_SPAN = 0x11
 
 # BEATS FLAGS
 TIMED = 1 << 0
 STEADY = 1 << 1
 LATENCY = 1 << 2
+
+# Cycles from an event to the first cycle of res_valid high. A result word
+# enters the queue one cycle before res_valid. A dropped last repetition
+# closes its context, and one with nothing accumulated pushes its zero
+# result in the next cycle.
+RESULT_TO_VALID = 1
+DROP_TO_VALID = 2
 
 # Rough cycle costs, for the watchdog only
 COST_WRITE = 12
@@ -43,7 +55,9 @@ COST_SYMBOL = 1800
 STATUS_MASK = 0xFF03
 POLL_TRIES = 3000
 
-FULL_PRB = 341  # comb 4: 1,023 REs, 256 beats, the largest symbol that the fields allow
+FULL_PRB = 341  # comb 4: 1,023 REs, 256 beats, the last beat part-filled
+WHOLE_COMB = 6
+WHOLE_PRB = 512  # comb 6: 1,024 REs, every beat full, the top of the N_RE range
 
 
 def entry(**fields):
@@ -105,6 +119,54 @@ class Case:
 
     def expect_irq(self, level):
         self.command(OP_EXPECT_IRQ, 0, level)
+
+    def read_expect(self, addr, value, mask, response=prs.OKAY):
+        """A read whose expected data the caller gives, where the model holds no timing."""
+        self.command(OP_READ, addr & 0xFFF | response << 16, value, mask, 0)
+        self.cost += COST_WRITE
+
+    # AIMED REQUESTS
+    # A rehearsal learns an event's cycle as an offset from a reference (the
+    # start of the last AXI write, or the first beat of the last burst); the
+    # repeat aims an IRQ_STATUS write so that its clear meets the event in the
+    # core cycle after an AXI edge (phase 1), or in that AXI cycle with the
+    # event in the other core cycle (phase 0). A control write lands one AXI
+    # cycle later, after the event.
+    def learn(self, aim, from_beats, delay):
+        self.command(OP_LEARN, aim | int(from_beats) << 8, delay)
+        self.cost += 3000
+
+    def aimed_clear(self, mask, meets, aim, from_beats, phase, control=False, delay=RESULT_TO_VALID):
+        if control:
+            response = self.model.write(prs.IRQ_STATUS, mask)
+        else:
+            response = self.model.clear_irq_status(mask, meets)
+        self.command(OP_AIM_WRITE, prs.IRQ_STATUS | 0xF << 12 | response << 16, mask,
+                     aim | int(from_beats) << 8 | int(phase) << 9 | int(control) << 10)
+        self.command(OP_AIM_CHECK, 0, delay)
+        self.cost += 3000
+
+    # An AXI reset driven at a cycle of the evaluation that the last write
+    # (the doorbell) started; the model has already stopped that evaluation
+    # after taken candidates
+    def axi_reset_at(self, eval_cycle, taken, candidates, low=3):
+        self.model.axi_reset()
+        self.command(OP_AXI_RESET_AT, 0, low, eval_cycle, taken | candidates << 16)
+        self.cost += eval_cycle + 2 * low
+
+    def stopped_doorbell(self, slot, taken, eval_cycle, low):
+        """A doorbell whose evaluation an AXI reset stops once taken candidates are decided."""
+        candidates = len(self.model.candidates(slot))
+        response = self.model.doorbell(slot, stop_after=taken)
+        self.command(OP_WRITE, prs.DOORBELL | 0xF << 12 | response << 16, slot, 0, 0)
+        self.cost += COST_DOORBELL
+        irq_status = self.model.irq_status
+        self.axi_reset_at(eval_cycle, taken, candidates, low)
+        return candidates, irq_status
+
+    def eval_span(self, interrupted=False):
+        self.command(OP_EVAL_SPAN, int(interrupted))
+        self.cost += 2000
 
     # FIRMWARE STEPS
     def load_twiddles(self, words=None):
@@ -216,6 +278,13 @@ class Case:
         self.command(OP_BEATS, flags | group << 8, first, len(tags_and_data), gap | burst << 8 | seed << 16)
         self.cost += len(tags_and_data) * (2 + gap) + COST_SYMBOL
 
+    def resend(self, first, count):
+        """Beats already queued, offered again."""
+        for word in self.beats[first:first + count]:
+            self.model.beat(word >> 128, word & ((1 << 128) - 1))
+        self.command(OP_BEATS, 0, first, count, 0)
+        self.cost += 2 * count + COST_SYMBOL
+
     def symbol_beats(self, index, slot, symbol, gain=1.0, e=None, beats=None, skip=0, first_flag=True):
         res = self.symbol_res(index, slot, symbol, gain, e)
         out = []
@@ -281,14 +350,15 @@ def run_workload():
     case = prepare("workload")
 
     case.set_entry(4, entry(layer=0, start_symbol=0, num_symbols=1, slot_offset=1, period=40,
-                            sequence_id=77, window_start=0))
+                            comb=WHOLE_COMB, prb_count=WHOLE_PRB, sequence_id=77, window_start=0))
     case.doorbell(1)
     case.symbol(4, 1, 0, flags=LATENCY)
     case.wait_results()
 
     for index in range(4):
         case.set_entry(index, entry(layer=index, priority=index, repetitions=2, start_symbol=4, num_symbols=3,
-                                    comb=4, comb_offset=index % 4, period=10, slot_offset=2, deadline=6,
+                                    comb=WHOLE_COMB, comb_offset=index % 4, prb_count=WHOLE_PRB, period=10,
+                                    slot_offset=2, deadline=6,
                                     sequence_id=1000 + 517 * index, window_start=100 * index,
                                     fp_shift=index + 1))
     for occasion in range(2):
@@ -308,12 +378,14 @@ def run_workload():
 def run_latency():
     """DR-2: one full symbol at window start 0 and at 200, each alone in the block."""
     case = prepare("latency")
-    case.set_entry(0, entry(layer=0, start_symbol=5, slot_offset=3, period=40, sequence_id=4095, window_start=0))
-    case.set_entry(1, entry(layer=1, start_symbol=7, slot_offset=13, period=40, sequence_id=1023,
-                            window_start=200, fp_shift=0))
+    case.set_entry(0, entry(layer=0, start_symbol=5, slot_offset=3, period=40, comb=WHOLE_COMB, prb_count=WHOLE_PRB,
+                            sequence_id=4095, window_start=0))
+    case.set_entry(1, entry(layer=1, start_symbol=7, slot_offset=13, period=40, comb=WHOLE_COMB, comb_offset=5,
+                            prb_count=WHOLE_PRB, sequence_id=1023, window_start=200, fp_shift=0))
+    case.set_entry(3, entry(layer=3, start_symbol=9, slot_offset=33, period=40, sequence_id=3333, window_start=600))
     case.set_entry(2, entry(layer=2, start_symbol=13, slot_offset=23, period=40, sequence_id=2048,
                             window_start=1000, fp_shift=15, comb=12, prb_count=200))
-    for index, slot in ((0, 3), (1, 13), (0, 43), (1, 53)):
+    for index, slot in ((0, 3), (1, 13), (3, 33), (0, 43), (1, 53)):
         case.doorbell(slot)
         case.symbol(index, slot, case.fields[index].start_symbol, flags=LATENCY)
         case.wait_results()
@@ -500,6 +572,25 @@ def run_core_reset():
             slot_traffic(slot)
     case.check_status()
 
+    # writes to read-only registers refused, every counter above zero first:
+    # two drops, an abandoned symbol and a context open for STATUS
+    case.set_entry(4, entry(layer=3, priority=1, start_symbol=2, num_symbols=2, comb=12, prb_count=20, period=40,
+                            slot_offset=23, deadline=4, sequence_id=94))
+    case.set_entry(3, entry(layer=3, priority=5, start_symbol=3, num_symbols=1, comb=12, prb_count=20, period=40,
+                            slot_offset=23, deadline=4, sequence_id=93))
+    case.set_entry(23, entry(layer=3, priority=9, start_symbol=2, num_symbols=1, comb=12, prb_count=20, period=40,
+                             slot_offset=23, deadline=4, sequence_id=95))
+    case.doorbell(23)
+    case.send(case.symbol_beats(4, 23, 2)[:3])
+    case.send([(prs.make_tag(True, 5, 2, 23), [(0, 0)] * 4)])
+    read_only = (prs.INFO, prs.STATUS, prs.MISS_COUNT, prs.ABANDON_COUNT, prs.DROP_COUNT_BASE + 4 * 3,
+                 prs.DROP_COUNT_BASE + 4 * 23)
+    case.sync()
+    for addr in read_only:
+        value = case.read(addr)
+        case.write(addr, ~value & 0xFFFFFFFF)
+        case.read(addr)
+
     # core registers refused while the core is held in reset; AXI ones answer
     case.core_hold(low=4)
     case.idle(6)
@@ -507,6 +598,9 @@ def run_core_reset():
     case.write(prs.TW_INDEX, 9)
     case.write(prs.TW_DATA0, 0x1234)
     case.write(prs.TW_DATA2, 0x5678)
+    for addr in read_only:
+        case.write(addr, 0xFFFFFFFF)
+        case.read(addr)
     for addr in (prs.STATUS, prs.IRQ_STATUS, prs.MISS_COUNT, prs.ABANDON_COUNT, prs.DROP_COUNT_BASE,
                  prs.DROP_COUNT_BASE + 4, prs.INFO, prs.CONTROL, prs.DOORBELL, prs.TW_INDEX, prs.TW_DATA0,
                  prs.ENTRY_BASE + 16, prs.IRQ_ENABLE):
@@ -516,6 +610,8 @@ def run_core_reset():
     case.write(prs.TW_INDEX, 0)
     case.read(prs.STATUS)
     case.read(prs.IRQ_STATUS)
+    for index in (3, 4, 23):
+        case.disable(index)
     for slot in range(23, 28):
         slot_traffic(slot)
     case.check_status()
@@ -582,7 +678,100 @@ def run_axi_reset():
     case.expect_irq(0)
     case.res_ready(0)
     case.check_status()
+
+    # evaluations of 24 candidates stopped by an AXI reset
+    def enable_all():
+        case.write(prs.IRQ_ENABLE, 0x1F)
+        for index in range(NUM_ENTRIES):
+            case.set_entry(index, STOP_ENTRIES[index])
+
+    # the doorbell in the first AXI cycle after the reset is taken; the reads
+    # that follow it fall in its evaluation, before EVAL_DONE
+    def after_stop(slot, irq_status):
+        case.write(prs.DOORBELL, slot)
+        case.read_expect(prs.IRQ_STATUS, irq_status, 0x1F)
+        case.read_expect(prs.STATUS, 1, 1)
+        case.poll(prs.IRQ_STATUS, prs.IRQ_EVAL_DONE, prs.IRQ_EVAL_DONE)
+        case.eval_span(interrupted=True)
+        case.check_status()
+        for index in range(NUM_ENTRIES):
+            case.read(prs.DROP_COUNT_BASE + 4 * index)
+
+    # the whole evaluation, for its length and its decisions
+    enable_all()
+    case.doorbell(STOP_SLOT - 1)
+    case.doorbell(STOP_SLOT)
+    case.eval_span()
+    case.check_status()
+    for index in range(NUM_ENTRIES):
+        case.read(prs.DROP_COUNT_BASE + 4 * index)
+    case.core_reset()
+
+    # stopped in step 3 after ten candidates: three held occasions moved,
+    # four allocated, three dropped; the held one ranked last is not moved
+    case.doorbell(STOP_SLOT - 1)
+    case.sync()
+    case.write(prs.IRQ_STATUS, 0x1F)
+    candidates, irq_status = case.stopped_doorbell(STOP_SLOT, 10, STOP_CYCLES[10], low=3)
+    assert candidates == NUM_ENTRIES and irq_status == prs.IRQ_DROP
+    after_stop(STOP_SLOT, irq_status)
+    for index in (0, 1, 2, 4, 6, 7, 8):
+        case.occasion_symbols(index, STOP_SLOT)
+    for index, symbol in ((23, 11), (9, 9), (10, 12)):
+        case.symbol(index, STOP_SLOT, symbol)
+    case.check_status()
+
+    # stopped in step 1: the context held since slot 99 by entry 23 is missed
+    # there, nothing else is decided
+    enable_all()
+    case.doorbell(STOP_SLOT + 39)
+    case.sync()
+    case.write(prs.IRQ_STATUS, 0x1F)
+    candidates, irq_status = case.stopped_doorbell(STOP_SLOT + 40, 0, STOP_CYCLES[0], low=5)
+    assert candidates == NUM_ENTRIES and irq_status == prs.IRQ_MISS | prs.IRQ_RESULT
+    after_stop(STOP_SLOT + 40, irq_status)
+    case.symbol(0, STOP_SLOT + 40, 2)
+    case.doorbell(STOP_SLOT + 44)
+    case.doorbell(STOP_SLOT + 80)
+    case.check_status()
     return case
+
+
+# EVALUATION STOPPED BY AN AXI RESET
+# Every entry is a candidate in slot 100, ranked by priority in the order
+# below. Entries 0, 1, 2 and 23 hold occasions from slot 99 (repetition 0 of
+# 2) in contexts 0 to 3. Of the others, 4, 6, 7 and 8 take the four free
+# contexts, 3, 5 and 9 are dropped by overlap or for want of a context, and
+# 10 to 22 are dropped for want of a context.
+STOP_SLOT = 100
+
+
+def stop_entry(index, rank, layer, comb, offset, symbol):
+    holder = index in (0, 1, 2, 23)
+    return entry(layer=layer, priority=15 if index == 23 else min(rank, 14), repetitions=2 if holder else 1,
+                 start_symbol=symbol, num_symbols=1, comb=comb, comb_offset=offset, prb_count=12, period=40,
+                 slot_offset=(STOP_SLOT - int(holder)) % 40, deadline=40 if index == 23 else (4 if holder else 3),
+                 sequence_id=2500 + index, window_start=40 * index)
+
+
+STOP_RANKS = [(0, 0, 4, 0, 2), (3, 0, 4, 0, 2), (1, 1, 4, 0, 2), (4, 1, 4, 1, 2), (2, 2, 4, 0, 5), (5, 2, 2, 0, 5),
+              (6, 3, 6, 0, 7), (7, 3, 6, 1, 7), (8, 3, 6, 3, 7), (9, 0, 4, 2, 9)]
+STOP_RANKS += [(index, index % 4, 12, index % 12, 12) for index in range(10, 23)] + [(23, 0, 12, 5, 11)]
+STOP_ENTRIES = {index: stop_entry(index, rank, *rest) for rank, (index, *rest) in enumerate(STOP_RANKS)}
+
+# The specification's cycle count, 38 + 19N + (C + 1)(N + 2) + 5C, puts the
+# end of the k-th candidate's step near 38 + 19N + k(N + 7). The reset is
+# driven in the middle of the step after it (an odd cycle is an AXI cycle).
+# For a stop in step 1 it is driven in the first AXI cycle after the
+# doorbell's response, evaluation cycle 3; the eight deadline checks of step
+# 1 take 16 cycles, so the check of context 3 comes after the reset arrives.
+STOP_CYCLES = {0: 3, 10: 38 + 19 * 24 + 10 * 31 + 15}
+
+
+# aclken_q of the event cycle: drops second and third in rank, and results
+# from beats started in each phase (idle cycles before the beats)
+DROP_PHASES = (1, 0)
+RESULT_PHASES = ((0, 0), (1, 1))
 
 
 def run_irq_counters():
@@ -649,6 +838,81 @@ def run_irq_counters():
         case.write(prs.IRQ_STATUS, 0x1F)
         case.idle(10)
         case.expect_irq(0)
+    case.check_status()
+
+    # IRQ_STATUS clears aimed at a DROP and at a RESULT, each rehearsed, then
+    # repeated from a core reset with the clear on the event and one AXI
+    # cycle after it
+    for index in (5, 6):
+        case.disable(index)
+    case.write(prs.IRQ_ENABLE, 0)
+    case.set_entry(8, entry(layer=0, priority=4, repetitions=2, start_symbol=2, num_symbols=1, comb=12,
+                            prb_count=10, period=40, slot_offset=10, deadline=2, sequence_id=8))
+    case.set_entry(9, entry(layer=0, priority=0, start_symbol=2, num_symbols=1, comb=12, prb_count=10, period=40,
+                            slot_offset=11, deadline=1, sequence_id=9))
+
+    # entry 8 loses its last repetition at slot 51, second or third in rank
+    for aim, phase in ((0, DROP_PHASES[0]), (1, DROP_PHASES[1])):
+        if aim == 1:
+            case.set_entry(10, entry(layer=1, priority=2, start_symbol=2, num_symbols=1, comb=12, prb_count=10,
+                                     period=40, slot_offset=11, deadline=1, sequence_id=10))
+        for mode in ("rehearsal", "aim", "control"):
+            case.doorbell(50)
+            case.write(prs.IRQ_STATUS, 0x1F)
+            case.write(prs.DOORBELL, 51)
+            if mode == "rehearsal":
+                case.learn(aim, from_beats=False, delay=DROP_TO_VALID)
+            else:
+                case.aimed_clear(prs.IRQ_DROP, prs.IRQ_DROP, aim, False, phase, mode == "control", DROP_TO_VALID)
+            case.poll(prs.IRQ_STATUS, prs.IRQ_EVAL_DONE, prs.IRQ_EVAL_DONE)
+            case.read(prs.IRQ_STATUS)
+            case.core_reset()
+    for index in (8, 9, 10):
+        case.disable(index)
+
+    # a result entering the queue; one idle cycle before the beats moves it
+    # to the other phase
+    case.set_entry(11, entry(layer=2, start_symbol=3, num_symbols=1, comb=12, prb_count=20, period=40,
+                             slot_offset=12, deadline=3, sequence_id=11, window_start=300))
+    for aim, (phase, idle) in ((2, RESULT_PHASES[0]), (3, RESULT_PHASES[1])):
+        for mode in ("rehearsal", "aim", "control"):
+            case.doorbell(52)
+            case.write(prs.IRQ_STATUS, 0x1F)
+            if idle:
+                case.idle(idle)
+            case.symbol(11, 52, 3)
+            if mode == "rehearsal":
+                case.learn(aim, from_beats=True, delay=RESULT_TO_VALID)
+            else:
+                case.aimed_clear(prs.IRQ_RESULT, prs.IRQ_RESULT, aim, True, phase, mode == "control")
+            case.wait_results()
+            case.read(prs.IRQ_STATUS)
+            case.core_reset()
+    case.check_status()
+    case.disable(11)
+
+    # ABANDON_COUNT to saturation. Eight contexts each take the first beat of
+    # symbols 0 to 13 in turn, so every first beat abandons the symbol before
+    # it: 112 abandons a repetition. The period of 64 slots repeats the tags,
+    # so the beats of one occasion serve for all.
+    for index in range(8):
+        case.set_entry(index + 12, entry(layer=index % 4, comb=12, comb_offset=index // 4, prb_count=10,
+                                         start_symbol=0, num_symbols=14, repetitions=32, period=64,
+                                         slot_offset=0, deadline=32, sequence_id=1200 + index))
+    blocks = []
+    for slot in range(32):
+        blocks.append(len(case.beats))
+        case.doorbell(slot)
+        case.send([case.symbol_beats(index + 12, slot, symbol)[0] for symbol in range(14) for index in range(8)])
+    slot = 64
+    while case.model.abandon_count < 0xFFFF:
+        case.doorbell(slot, sync=False)
+        case.resend(blocks[slot % 64], 112)
+        slot += 33 if slot % 64 == 31 else 1
+    case.read(prs.ABANDON_COUNT)
+    case.doorbell(slot, sync=False)
+    case.resend(blocks[slot % 64], 112)
+    case.read(prs.ABANDON_COUNT)
     case.check_status()
     return case
 
@@ -726,7 +990,7 @@ def run_registers():
         dict(comb=3), dict(comb=8), dict(comb=0), dict(comb_offset=4), dict(comb=12, comb_offset=12),
         dict(num_symbols=0), dict(start_symbol=5, num_symbols=10), dict(start_symbol=13, num_symbols=2),
         dict(repetitions=0, period=2, deadline=2), dict(repetitions=33, period=40, deadline=40),
-        dict(prb_count=0), dict(comb=2, prb_count=171), dict(comb=12, prb_count=0),
+        dict(prb_count=0), dict(comb=2, prb_count=171), dict(comb=12, prb_count=0), dict(comb=6, prb_count=513),
         dict(period=1), dict(period=10241, slot_offset=0), dict(slot_offset=2), dict(deadline=1),
     ]
     base = prs.ENTRY_BASE + 16 * 3
@@ -737,7 +1001,8 @@ def run_registers():
     case.set_entry(3, good)
     for change in (dict(repetitions=32, period=10240, deadline=32, slot_offset=10239, start_symbol=0,
                         num_symbols=14, comb=12, comb_offset=11, prb_count=1),
-                   dict(comb=6, comb_offset=5, prb_count=511, num_symbols=1, start_symbol=13)):
+                   dict(comb=6, comb_offset=5, prb_count=511, num_symbols=1, start_symbol=13),
+                   dict(comb=6, comb_offset=5, prb_count=512, num_symbols=1, start_symbol=13)):
         trial = prs.Entry(**{**good.__dict__, **change})
         case.set_entry(4, trial)
         for word in range(4):
@@ -799,6 +1064,7 @@ def run_registers():
     case.write(prs.TW_INDEX, 255)
     case.write(prs.TW_DATA2, words[255] >> 64)
     case.read(prs.TW_INDEX)
+    case.read(prs.TW_DATA2)
     case.load_twiddles(words)
     case.doorbell(62)
     case.occasion_symbols(0, 62)
