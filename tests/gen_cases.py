@@ -164,6 +164,13 @@ class Case:
         self.axi_reset_at(eval_cycle, taken, candidates, low)
         return candidates, irq_status
 
+    def next_doorbell(self, slot):
+        """A doorbell written as soon as STATUS shows the last evaluation over, with no IRQ_STATUS handshake."""
+        self.write(prs.DOORBELL, slot)
+        busy, _ = self.model.read(prs.STATUS)
+        self.command(OP_POLL, prs.STATUS, busy, STATUS_MASK, POLL_TRIES)
+        self.cost += COST_DOORBELL
+
     def eval_span(self, interrupted=False):
         self.command(OP_EVAL_SPAN, int(interrupted))
         self.cost += 2000
@@ -1315,7 +1322,7 @@ def accept_product_bit(operands, twiddle):
 
 
 def run_low_bits():
-    """Taps near full scale that sit just above a rounding tie of their last butterfly."""
+    """Taps near full scale just above a rounding tie of their last butterfly, then one DROP_COUNT into bit 11."""
     case = Case("low_bits")
     count = prs.n_re(entry())
     unity_table = [UNITY * 3] * prs.WINDOW_TAPS
@@ -1347,6 +1354,25 @@ def run_low_bits():
         case.doorbell(slot)
         for index, points in enumerate(probes):
             case.send_points(index + 2, slot, 5, points)
+    case.check_status()
+
+    # DROP_COUNT into bit 11. Eight holders take every context in slot 38 and
+    # stay open through slot 39, where entry 16 is the only candidate. With one
+    # candidate the evaluation is the shortest that drops, about 550 cycles.
+    # The contexts that entries 0 and 1 opened in slot 29 are missed in slot 38.
+    for index in range(8):
+        case.set_entry(index, entry(layer=index % 4, comb=12, comb_offset=index // 4, prb_count=10,
+                                    slot_offset=38, period=40, deadline=2, sequence_id=1900 + index))
+    case.set_entry(16, entry(layer=0, comb=12, prb_count=10, slot_offset=39, period=40, deadline=2,
+                             sequence_id=1916))
+    case.doorbell(38)
+    assert case.model.candidates(39) == [16] and all(c.state == "open" for c in case.model.contexts)
+    drop_count = prs.DROP_COUNT_BASE + 4 * 16
+    while case.model.drop_count[16] < 0x800:
+        case.next_doorbell(39)
+        if case.model.drop_count[16] == 0x7FF:
+            case.read(drop_count)
+    case.read(drop_count)
     case.check_status()
     return case
 
