@@ -1,5 +1,9 @@
 include = "signoff/grasse_prs.limits.toml"
 design = "design.json"
+# The gate-level run of low_bits on the routed netlist simulates 1.2 million
+# cycles (2,048 drops of one entry) and needs about 25 minutes, over the
+# 20-minute default limit of a tool.
+patience = 2
 
 [files]
 synth = "build/flow/synth/grasse_prs.v"
