@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-whole FORCE
+.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows FORCE
 all: finish views
 
 # SYNTHESIS
@@ -316,19 +316,23 @@ input-hold: $(BUILD)/final/grasse_prs.def
 	done; done; done; \
 	if [ $$failed -ne 0 ]; then echo "input-hold: FAIL"; exit 1; fi; echo "input-hold: PASS"
 
-# DRC OF THE WHOLE DIE
-# Sign-off runs the deck on a drawn sample of windows. The flow's own DRC
-# step runs the same deck once on the whole GDS, and the markers are counted
-# by rule and by window against sign-off's seeded runs (DRC_RUNS).
+# DRC OF THE WINDOWS THAT SIGN-OFF DID NOT DRAW
+# Sign-off runs the deck on a drawn sample of windows, and the seeded runs
+# in DRC_RUNS stop reaching new ones. The flow's own deck runs here on a clip
+# of each window that none of them drew, with 1 um round it, and a marker
+# counts when its middle lies in the window. The latch-up rule ACTIVE.LUP.1
+# looks 30 um round every transistor, so where it marks, the window runs
+# again with 31 um round it. On the whole GDS the deck did not finish in
+# any mode (runs/drc.rst).
 DRC_RUNS ?= $(sort $(wildcard $(DESIGN_ROOT)/build/signoff/grasse_prs $(DESIGN_ROOT)/build/signoff/drc_seed*))
-drc-whole: $(BUILD)/final/grasse_prs.def
+DRC_JOBS ?= 6
+drc-windows: $(BUILD)/final/grasse_prs.def
 	rm -rf $(BUILD)/drc && mkdir -p $(BUILD)/drc
-	cd $(BUILD)/drc && klayout -zz -rd in_gds=$(BUILD)/final/grasse_prs.gds \
-	  -rd report_file=$(BUILD)/drc/grasse_prs.lyrdb -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $(BUILD)/drc/drc.log 2>&1 \
-	  || { tail -20 $(BUILD)/drc/drc.log; exit 1; }
-	$(PYTHON) scripts/drc_rules.py $(BUILD)/drc/grasse_prs.lyrdb --gds $(BUILD)/final/grasse_prs.gds --def $(BUILD)/final/grasse_prs.def \
-	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef) \
-	  --runs $(DRC_RUNS) | tee $(BUILD)/drc/rules.txt
+	$(PYTHON) scripts/drc_clips.py --gds $(BUILD)/final/grasse_prs.gds --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+	  --def $(BUILD)/final/grasse_prs.def --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef) \
+	  --runs $(DRC_RUNS) --out $(BUILD)/drc --jobs $(DRC_JOBS) --wide ACTIVE.LUP.1=31 > $(BUILD)/drc/windows.txt \
+	  || { cat $(BUILD)/drc/windows.txt; exit 1; }
+	@cat $(BUILD)/drc/windows.txt
 
 # SIGN-OFF
 # The views and the input-hold check read sign-off's parasitics from its
