@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows FORCE
+.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows drc-seeds FORCE
 all: finish views
 
 # SYNTHESIS
@@ -324,7 +324,16 @@ input-hold: $(BUILD)/final/grasse_prs.def
 # looks 30 um round every transistor, so where it marks, the window runs
 # again with 31 um round it. On the whole GDS the deck did not finish in
 # any mode (runs/drc.rst).
-DRC_RUNS ?= $(sort $(wildcard $(DESIGN_ROOT)/build/signoff/grasse_prs $(DESIGN_ROOT)/build/signoff/drc_seed*))
+# Seeded runs: make -j 4 drc-seeds (sign-off's drc alone, three threads each).
+DRC_SEEDS ?= $(shell seq 2 23)
+DRC_SEED_DIR = $(DESIGN_ROOT)/build/signoff
+drc-seeds: $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed))
+drc-seed-%: $(BUILD)/final/grasse_prs.def
+	signoff run signoff/grasse_prs.toml --only drc --seed $* -j 3 --out $(DRC_SEED_DIR)/drc_seed$* > /dev/null \
+	  || { tail -20 $(DRC_SEED_DIR)/drc_seed$*/drc/*.log; exit 1; }
+	@echo "drc seed $*: passed"
+
+DRC_RUNS ?= $(sort $(wildcard $(BUILD)/signoff/grasse_prs $(DRC_SEED_DIR)/drc_seed*))
 DRC_JOBS ?= 6
 drc-windows: $(BUILD)/final/grasse_prs.def
 	rm -rf $(BUILD)/drc && mkdir -p $(BUILD)/drc
