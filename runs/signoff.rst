@@ -130,3 +130,18 @@ Layouts r6 and r7
 The whole sign-off ran on r6 (all checks but the record passed) and, with
 ``--record``, on r7 (SIGNOFF PASS). Both runs and the changes between them
 are in Closure on the 1.6:1 die (``runs/closure.rst``).
+
+Release 1.0.1, layout r7
+------------------------
+
+With the bench of 1.0.1 the first whole run on r7 failed one item::
+
+  FAIL  gatesim      23 of 24 items passed, 2759 s
+          fail final/test=low_bits: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+  SIGNOFF FAIL grasse_prs (not signed off): 28 passed; failed: gatesim
+
+``low_bits`` now drives 2,048 drops of one entry, 1.2 million cycles, and on
+the routed netlist it needs about 25 minutes. The configuration sets
+``patience = 2``, and the whole run and the release run then passed
+(``runs/release.rst``). Power at TT moved from 75.82 to 75.95 mW with the
+1,024-RE workload, within the record's 2%.
