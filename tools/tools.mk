@@ -19,5 +19,5 @@ ORFS_TOOL_VARS  = TOOL_SETUP_TCL=$(TOOLS_DIR)/laypnr_setup.tcl
 equiv_command = bash $(TOOLS_DIR)/eqcheck/run.sh $(1) $(2)
 
 # FOUR-STATE RESET CHECK
-# $(1): work folder
-xcheck_command = sh $(TOOLS_DIR)/poppy/xcheck.sh --out $(1)
+# $(1): work folder, $(2): design.json of the RTL, from the project's root
+xcheck_command = sh $(TOOLS_DIR)/poppy/xcheck.sh --out $(1) $(if $(2),--design $(2))
