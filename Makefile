@@ -71,7 +71,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows drc-seeds FORCE
+.PHONY: eco1-src eco1-synth eco1-edits eco1 eco1-own-checks eco1-timing all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows drc-seeds FORCE
 all: finish views
 
 # SYNTHESIS
@@ -213,12 +213,23 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_LIBS_SS  = $(SLOW_CELLS) $(SRAM_LIBS)
 VIEWS_LIBS_TT  = $(subst _SS_,_TT_,$(SLOW_CELLS)) $(SRAM_LIBS)
 VIEWS_LIBS_FF  = $(FAST_CELLS) $(SRAM_LIBS)
-VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/grasse_prs $(DESIGN_ROOT)/build/signoff/grasse_prs))
-VIEWS_SPEF_DIR = $(if $(VIEWS_SIGNOFF),$(shell cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(BUILD)/final/grasse_prs.def \
-  && echo $(VIEWS_SIGNOFF)/parasitics))
-views: $(BUILD)/final/grasse_prs.def
+# The views are of the released layout, that of ECO 1 (release 1.1). The own
+# checks take FINAL_DIR, FINAL_RESULTS, CHECKS_DIR and SIGNOFF_NAME of the
+# layout that they judge, by default the 1.0.1 one.
+RELEASED_DIR     = $(DESIGN_ROOT)/build/eco1/final
+RELEASED_RESULTS = $(BUILD)/orfs/results/asap7/grasse_prs/eco1
+RELEASED_CONFIG  = signoff/grasse_prs_eco1.toml
+RELEASED_NAME    = grasse_prs_eco1
+FINAL_DIR     ?= $(BUILD)/final
+FINAL_RESULTS ?= $(ORFS_RESULTS)
+CHECKS_DIR    ?= $(BUILD)
+SIGNOFF_NAME  ?= grasse_prs
+signoff_spef_dir = $(if $(1),$(shell cmp -s $(1)/layout/final.def $(2)/grasse_prs.def && echo $(1)/parasitics))
+VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(RELEASED_NAME)))
+VIEWS_SPEF_DIR = $(call signoff_spef_dir,$(VIEWS_SIGNOFF),$(RELEASED_DIR))
+views: $(RELEASED_DIR)/grasse_prs.def
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc $(VIEWS)/logs
-	cp $(BUILD)/final/grasse_prs.gds $(VIEWS)/grasse_prs.gds
+	cp $(RELEASED_DIR)/grasse_prs.gds $(VIEWS)/grasse_prs.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/sdc/
 	grep -v 'set_driving_cell' constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
 	! grep -n driving_cell $(VIEWS)/logs/func_model.sdc
@@ -227,7 +238,7 @@ views: $(BUILD)/final/grasse_prs.def
 	  libs='$(VIEWS_LIBS_SS)'; [ $$corner = TT ] && libs='$(VIEWS_LIBS_TT)'; [ $$corner = FF ] && libs='$(VIEWS_LIBS_FF)'; \
 	  spef=$(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$$corner.spef); \
 	  if [ -n "$$spef" ] && [ ! -s "$$spef" ]; then echo "views: missing $$spef"; exit 1; fi; \
-	  VIEWS_ODB=$(ORFS_RESULTS)/6_final.odb VIEWS_LIBS="$$libs" VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
+	  VIEWS_ODB=$(RELEASED_RESULTS)/6_final.odb VIEWS_LIBS="$$libs" VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) \
 	    VIEWS_LAYOUT=$$layout VIEWS_PORTS=$(VIEWS)/logs/ports.txt VIEWS_SPEF_IN=$$spef \
 	    VIEWS_SDC=$(VIEWS)/logs/func_model.sdc VIEWS_SUMMARY=$(VIEWS)/logs/$$corner.txt \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -300,15 +311,17 @@ pin-table: $(VIEWS)/grasse_prs.lef
 # BUFx2 driver and with an ideal input transition: one session each, on the
 # routed layout with sign-off's parasitics where its copy of the layout is
 # this one, else with the flow's. Fails if any path misses.
-HOLD_DIR = $(BUILD)/input_hold
-input-hold: $(BUILD)/final/grasse_prs.def
+HOLD_DIR = $(CHECKS_DIR)/input_hold
+HOLD_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(SIGNOFF_NAME)))
+HOLD_SPEF_DIR = $(call signoff_spef_dir,$(HOLD_SIGNOFF),$(FINAL_DIR))
+input-hold: $(FINAL_DIR)/grasse_prs.def
 	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
-	@echo "input-hold: parasitics $(or $(VIEWS_SPEF_DIR),of the flow ($(ORFS_RESULTS)/6_final.spef))"
+	@echo "input-hold: parasitics $(or $(HOLD_SPEF_DIR),of the flow ($(FINAL_RESULTS)/6_final.spef))"
 	@failed=0; for mode in func shift; do for corner in $(VIEWS_CORNERS); do for driver in stated ideal; do \
 	  libs='$(VIEWS_LIBS_SS)'; [ $$corner = TT ] && libs='$(VIEWS_LIBS_TT)'; [ $$corner = FF ] && libs='$(VIEWS_LIBS_FF)'; \
-	  spef=$(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/$$corner.spef,$(ORFS_RESULTS)/6_final.spef); \
+	  spef=$(if $(HOLD_SPEF_DIR),$(HOLD_SPEF_DIR)/$$corner.spef,$(FINAL_RESULTS)/6_final.spef); \
 	  log=$(HOLD_DIR)/$${mode}_$${corner}_$$driver.log; \
-	  HOLD_ODB=$(ORFS_RESULTS)/6_final.odb HOLD_SPEF=$$spef HOLD_LIBS="$$libs" HOLD_SDC=constraints/$$mode.sdc \
+	  HOLD_ODB=$(FINAL_RESULTS)/6_final.odb HOLD_SPEF=$$spef HOLD_LIBS="$$libs" HOLD_SDC=constraints/$$mode.sdc \
 	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_DRIVER=$$driver PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/input_hold.tcl > $$log 2>&1 || failed=1; \
 	  grep -q "^input_hold: PASS" $$log || failed=1; \
@@ -346,15 +359,21 @@ drc-windows: $(BUILD)/final/grasse_prs.def
 # SIGN-OFF
 # The views and the input-hold check read sign-off's parasitics from its
 # folder, build/flow/signoff/grasse_prs.
-SIGNOFF_JOBS ?= 8
-signoff: finish
-	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs
+# Both layouts: release 1.0.1 and ECO 1 on it. Each whole run takes about 50
+# minutes, most of it in the gate-level runs, so the two go side by side.
+SIGNOFF_JOBS ?= 6
+signoff: finish eco1 eco1-src
+	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs > $(BUILD)/signoff_grasse_prs.log 2>&1 & base=$$!; \
+	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs_eco1 > $(BUILD)/signoff_grasse_prs_eco1.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	tail -3 $(BUILD)/signoff_grasse_prs.log $(BUILD)/signoff_grasse_prs_eco1.log; exit $$status
 	$(MAKE) own-checks
+	$(MAKE) eco1-own-checks
 	$(MAKE) views
 
-# The release bars on the same layout, after make signoff
-release: finish
-	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs
+# The release bars on the released layout, after make signoff
+release: eco1 eco1-src
+	signoff run $(RELEASED_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$(RELEASED_NAME)
 
 early: place
 	signoff run signoff/grasse_prs.toml --early $(BUILD)/place/grasse_prs.def
@@ -366,23 +385,33 @@ ci:
 # Scan shift through every chain of a stage's netlist, and the four-state
 # reset check of the RTL.
 SCAN_STAGE ?= final
-scan-shift: $(BUILD)/$(SCAN_STAGE)/grasse_prs.def
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/$(SCAN_STAGE)/grasse_prs.v --work $(BUILD)/scan_shift/$(SCAN_STAGE) \
+SCAN_DIR   ?= $(BUILD)/$(SCAN_STAGE)
+scan-shift: $(SCAN_DIR)/grasse_prs.def
+	$(PYTHON) scripts/scan_shift.py $(SCAN_DIR)/grasse_prs.v --work $(CHECKS_DIR)/scan_shift/$(SCAN_STAGE) \
 	  --threads $(THREADS)
 
+XCHECK_DESIGN ?= design.json
 xcheck:
-	$(call xcheck_command,$(BUILD)/xcheck)
+	$(call xcheck_command,$(CHECKS_DIR)/xcheck,$(XCHECK_DESIGN))
 
 # Share of flops behind a clock gate, with the ungated ones by unit and reason
-clock-gating: $(BUILD)/final/grasse_prs.def
-	mkdir -p $(BUILD)/clock_gating
-	$(PYTHON) scripts/clock_gating.py $(BUILD)/final/grasse_prs.v --out $(BUILD)/clock_gating/report.txt
+clock-gating: $(FINAL_DIR)/grasse_prs.def
+	mkdir -p $(CHECKS_DIR)/clock_gating
+	$(PYTHON) scripts/clock_gating.py $(FINAL_DIR)/grasse_prs.v --out $(CHECKS_DIR)/clock_gating/report.txt
 
 own-checks: finish
 	$(MAKE) scan-shift SCAN_STAGE=final
 	$(MAKE) xcheck
 	$(MAKE) input-hold
 	$(MAKE) clock-gating
+
+ECO1_CHECKS = FINAL_DIR=$(DESIGN_ROOT)/build/eco1/final FINAL_RESULTS=$(RELEASED_RESULTS) CHECKS_DIR=$(DESIGN_ROOT)/build/eco1 \
+  SIGNOFF_NAME=grasse_prs_eco1
+eco1-own-checks: eco1 eco1-src
+	$(MAKE) scan-shift SCAN_DIR=$(DESIGN_ROOT)/build/eco1/final $(ECO1_CHECKS)
+	$(MAKE) xcheck XCHECK_DESIGN=build/eco1/src/design.json $(ECO1_CHECKS)
+	$(MAKE) input-hold $(ECO1_CHECKS)
+	$(MAKE) clock-gating $(ECO1_CHECKS)
 
 # OUTLINE
 # Synthesis at the ends and middle of the NUM_ENTRIES range, for sizing the outline.
@@ -452,5 +481,8 @@ doc/images/units.png: $(BUILD)/final/grasse_prs.def
 	$(PYTHON) flow/unit_image.py --def $< $(addprefix --lef ,$(IMAGE_LEFS)) --out $(abspath $@)
 
 # The sign-off feed points follow the mesh of the final layout.
-power-sources: $(BUILD)/final/grasse_prs.def
+power-sources: $(BUILD)/final/grasse_prs.def $(RELEASED_DIR)/grasse_prs.def
 	$(PYTHON) flow/power_sources.py $(BUILD)/final/grasse_prs.def signoff/grasse_prs.toml
+	$(PYTHON) flow/power_sources.py $(RELEASED_DIR)/grasse_prs.def signoff/grasse_prs_eco1.toml
+
+include eco/eco1.mk
