@@ -152,6 +152,15 @@ Findings
        partial whenever a repetition or symbol is missing.
      - Bench: first repetition dropped; partial result at the last
        repetition.
+   * - ECO1-1
+     - minor
+     - A context missed in step 1 puts a MISSED word in the result queue,
+       which sets ``IRQ_STATUS.RESULT``, so the result handler wakes for a
+       word with no measurement. Firmware cannot tell revisions apart.
+     - ECO 1 (release 1.1): only a word with MISSED clear sets ``RESULT``;
+       ``INFO[15:12]`` is REVISION, 1 from this ECO on.
+     - Bench of the patched copy: ``irq_counters`` reads ``IRQ_STATUS``
+       after MISSED and normal words, and INFO in full.
 
 Status
 ------
@@ -180,3 +189,6 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
 - R2-1, R2-3: closed by ``slot_wrap`` (a context missed while its symbol is
   in the IFFT; slot and deadline across the wrap).
 - R2-4: closed by ``repetitions``.
+- ECO1-1: closed by ``irq_counters`` on the patched copy (sign-off's bench
+  check, run ``eco1_bench``): ``IRQ_STATUS`` reads 0x05 after each MISSED
+  word and 0x09 after each normal one, and INFO reads 0x50521818.

@@ -79,12 +79,17 @@ level, whatever drives it.
 Firmware sequence
 -----------------
 
-1. Write ``CONTROL.NUMEROLOGY``.
-2. Load the 256 twiddle words: ``TW_INDEX = 0``, then ``TW_DATA0``,
+1. Read ``INFO``. ``REVISION`` (bits 15:12) is 0 in releases 1.0 and 1.0.1
+   and 1 from release 1.1 on. In revision 1 a MISSED result word sets no
+   ``IRQ_STATUS.RESULT``, so a handler that serves both takes missed
+   occasions from ``IRQ_STATUS.MISS`` and ``MISS_COUNT`` (grasse_prs
+   interface, Registers).
+2. Write ``CONTROL.NUMEROLOGY``.
+3. Load the 256 twiddle words: ``TW_INDEX = 0``, then ``TW_DATA0``,
    ``TW_DATA1``, ``TW_DATA2`` for each word.
-3. Write words 1 to 3 of each resource entry, then word 0 with VALID set.
-4. Set ``IRQ_ENABLE``.
-5. At the start of every slot, write ``DOORBELL`` with the slot number. Wait
+4. Write words 1 to 3 of each resource entry, then word 0 with VALID set.
+5. Set ``IRQ_ENABLE``.
+6. At the start of every slot, write ``DOORBELL`` with the slot number. Wait
    for ``IRQ_STATUS.EVAL_DONE`` before changing the table.
 
 The demodulator sends each scheduled resource's REs with the tag of

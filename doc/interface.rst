@@ -71,7 +71,7 @@ reset completes with SLVERR (reads return zero).
 =================  ======  ======  ======  ==============================================
 Register           Offset  Access  Domain  Contents
 =================  ======  ======  ======  ==============================================
-INFO               0x000   RO      AXI     [7:0] NUM_ENTRIES, [11:8] contexts (8), [31:16] 0x5052
+INFO               0x000   RO      AXI     [7:0] NUM_ENTRIES, [11:8] contexts (8), [15:12] REVISION, [31:16] 0x5052
 CONTROL            0x004   RW      AXI     [1:0] NUMEROLOGY (mu)
 DOORBELL           0x008   RW      AXI     [16:0] slot number; a read returns the last one accepted
 STATUS             0x00C   RO      core    [0] EVAL_BUSY, [1] IFFT_BUSY, [15:8] CONTEXT_BUSY
@@ -102,7 +102,12 @@ writes need the core.
   with SLVERR, and nothing starts, while the core is in reset, while an
   evaluation runs, or when the slot is ``SLOTS`` or more.
 - ``IRQ_STATUS``: writing 1 to a bit clears it; an event in the same cycle
-  keeps it set.
+  keeps it set. ``RESULT`` is set by a result word that enters the result
+  queue, in revision 0 by every word and from revision 1 on only by a word
+  with MISSED clear. A MISSED word then sets no ``RESULT``, and firmware
+  learns of the miss from ``MISS``, which is set when the context closes.
+- ``INFO.REVISION``: 0 in releases 1.0 and 1.0.1, 1 from release 1.1 (ECO 1)
+  on. Firmware that serves both reads it once to tell how ``RESULT`` behaves.
 - ``TW_DATA2``: the write stores ``{TW_DATA2, TW_DATA1, TW_DATA0}`` in bits
   95:0 of twiddle word ``TW_INDEX`` (bits 127:96 are written as zero) and
   increments ``TW_INDEX`` modulo 256. In core reset it is refused with

@@ -162,6 +162,11 @@ open, closing or missed.
   or the IFFT are discarded at the accumulator. Once none is left, its
   result, marked missed with zero peak fields, enters the queue and the
   context is free.
+- A result word that enters the queue sets ``IRQ_STATUS.RESULT``. From
+  revision 1 on (``INFO.REVISION``) only a word with MISSED clear sets it, so
+  the result handler wakes only for a measurement. A missed occasion is
+  signalled by ``IRQ_STATUS.MISS`` alone, which step 1 of the evaluation
+  sets. Revision 0 (releases 1.0 and 1.0.1) sets ``RESULT`` for every word.
 
 One occasion normally gives one result. After a core reset in mid-occasion
 the old context is lost without a result, and a later repetition opens a new
