@@ -13,3 +13,17 @@ grasse_prs,setup_slack_ns,0.055325
 grasse_prs,synth_cells,47561
 grasse_prs,timed_endpoints,43474
 grasse_prs,wire_length_um,501039
+grasse_prs_eco1,bench_latency_cycles,1587
+grasse_prs_eco1,bench_symbol_cycles,1316
+grasse_prs_eco1,cell_area_um2,8312.19
+grasse_prs_eco1,core_area_um2,23720.5
+grasse_prs_eco1,die_area_um2,26539
+grasse_prs_eco1,excepted_endpoints,0
+grasse_prs_eco1,exceptions,4
+grasse_prs_eco1,hold_slack_ns,0.009115
+grasse_prs_eco1,period_ns,0.941
+grasse_prs_eco1,power_mw,75.9523
+grasse_prs_eco1,setup_slack_ns,0.055323
+grasse_prs_eco1,synth_cells,47287
+grasse_prs_eco1,timed_endpoints,43474
+grasse_prs_eco1,wire_length_um,501361
