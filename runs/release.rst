@@ -1,6 +1,16 @@
 Release records
 ===============
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the layout of release 1.0.1, signed off with
+``signoff/grasse_prs_eco1.toml``: SIGNOFF PASS on the whole run
+(``eco1_whole``, 29 checks) and with the release bars (``eco1_release``, 30
+checks). Its record, with the edit list, the frozen figures and the timing
+before and after, is ``runs/eco1.rst``. Release 1.0.1 below still signs off
+with its own configuration (run ``rel11_base``, 29 checks).
+
 Release 1.0.1
 -------------
 
