@@ -14,7 +14,7 @@ ports and ``irq``, which are timed against ``axi_clk`` (``clk`` with
 ==================  =====  =====  ========  ======  ==============================================
 Port                Dir    Width  Clock     Edge    Meaning
 ==================  =====  =====  ========  ======  ==============================================
-clk                 in     1               north   core clock, 941 ps
+clk                 in     1      (root)    north   core clock, 941 ps
 rst_n               in     1      clk       north   core reset, active low, synchronous
 aclken              in     1      clk       north   AXI clock enable, high in every other cycle
 re_valid            in     1      clk       west    RE beat valid (400 ps)

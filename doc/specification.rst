@@ -51,22 +51,22 @@ Resource entries
 
 Each entry holds the fields below (bit positions in ``doc/interface.rst``).
 
-========================  ======================================================
-Field                     Meaning
-========================  ======================================================
-VALID                     entry takes part in scheduling
-LAYER                     frequency layer, 0 to 3
-PRIORITY                  0 is the highest, 15 the lowest
-REPETITIONS               R, 1 to 32, in consecutive slots
-START_SYMBOL, NUM_SYMBOLS first symbol l0 and count L of each repetition
-COMB, COMB_OFFSET         comb size 2, 4, 6 or 12, and offset below it
-PERIOD, SLOT_OFFSET       periodicity P and offset O in slots
-DEADLINE                  D, slots from the occasion's first slot
-PRB_COUNT                 PRBs of the resource
-SEQUENCE_ID               n_ID, 0 to 4,095
-WINDOW_START              first tap of the 256-tap window, 0 to 1,023
-FP_SHIFT                  first-path threshold shift, 0 to 15
-========================  ======================================================
+===========================  ======================================================
+Field                        Meaning
+===========================  ======================================================
+VALID                        entry takes part in scheduling
+LAYER                        frequency layer, 0 to 3
+PRIORITY                     0 is the highest, 15 the lowest
+REPETITIONS                  R, 1 to 32, in consecutive slots
+START_SYMBOL, NUM_SYMBOLS    first symbol l0 and count L of each repetition
+COMB, COMB_OFFSET            comb size 2, 4, 6 or 12, and offset below it
+PERIOD, SLOT_OFFSET          periodicity P and offset O in slots
+DEADLINE                     D, slots from the occasion's first slot
+PRB_COUNT                    PRBs of the resource
+SEQUENCE_ID                  n_ID, 0 to 4,095
+WINDOW_START                 first tap of the 256-tap window, 0 to 1,023
+FP_SHIFT                     first-path threshold shift, 0 to 15
+===========================  ======================================================
 
 The RE count of one symbol is ``N_RE = PRB_COUNT x 12 / COMB``.
 
@@ -177,14 +177,14 @@ RE intake
 
 Each beat of the RE stream carries four REs and a 16-bit tag.
 
-====  =========  ===============================================
-Bits  Name       Meaning
-====  =========  ===============================================
-15    FIRST      first beat of a symbol
-14:10 ENTRY      resource-table entry whose REs the beat carries
-9:6   SYMBOL     symbol in the slot, 0 to 13
-5:0   SLOT       slot number modulo 64
-====  =========  ===============================================
+=====  =========  ===============================================
+Bits   Name       Meaning
+=====  =========  ===============================================
+15     FIRST      first beat of a symbol
+14:10  ENTRY      resource-table entry whose REs the beat carries
+9:6    SYMBOL     symbol in the slot, 0 to 13
+5:0    SLOT       slot number modulo 64
+=====  =========  ===============================================
 
 RE ``i`` of the beat is ``re_data[32i+31:32i]``, with I in the upper 16
 bits. The REs of a symbol are in subcarrier order, RE ``m`` of the symbol in
