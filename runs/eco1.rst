@@ -190,7 +190,9 @@ CI
 
 ``.ci/run`` from a fresh clone of ``c71f42c`` with an empty HOME: 15 steps
 passed in 479 s, among them the patched copy (``make eco1-src``, 7 s) and
-its bench under sign-off (``--only lock,design,bench``, 19 s).
+its bench under sign-off (``--only lock,design,bench``, 19 s). From a fresh
+clone of ``0eccfb7``, the commit of this record, the same 15 steps passed in
+470 s.
 
 Still open
 ----------
