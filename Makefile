@@ -1,5 +1,28 @@
 DESIGN_ROOT := $(CURDIR)
+
+# GRADES
+# The layout of the 1.0625 GHz grade (release 1.0.1, under build/flow) is the
+# default. GRADE=1200 takes the 1.2 GHz grade through the same stages in a
+# folder of its own (G1200_BUILD), from the RTL of release 1.1 (the patched
+# copy of ECO 1), with its own constraints and flow settings (grade1200.mk).
+GRADE ?=
+ifeq ($(GRADE),1200)
+G1200_BUILD ?= build/g1200
+BUILD       := $(DESIGN_ROOT)/$(G1200_BUILD)
+DESIGN_JSON := build/eco1/src/design.json
+FUNC_SDC    := constraints/func_1200.sdc
+FLOW_CONFIG := flow/config_1200.mk
+GRADE_PLACE_HOOKS := flow/hooks/post_global_place_1200.tcl flow/hooks/spares.tcl
+SIGNOFF_NAME  := grasse_prs_1200
+XCHECK_DESIGN := build/eco1/src/design.json
+else
 BUILD       := $(DESIGN_ROOT)/build/flow
+DESIGN_JSON := design.json
+FUNC_SDC    := constraints/func.sdc
+FLOW_CONFIG := flow/config.mk
+GRADE_PLACE_HOOKS :=
+endif
+FLOW_CONFIG_FILES := $(sort flow/config.mk $(FLOW_CONFIG))
 STAMPS      := $(BUILD)/stamps
 TOOLS_DIR   := $(DESIGN_ROOT)/tools
 
@@ -18,7 +41,7 @@ ifeq ($(PLACEHOLDER),1)
 RTL_FILES  := $(BUILD)/placeholder/grasse_prs.sv $(foreach unit,clk_div clock_gate passthrough sram_256x32 sram_256x128,rtl/prs_$(unit).sv)
 SLICES_TCL :=
 else
-RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SLICES_TCL := $(FLOORPLAN_DIR)/slices.tcl
 endif
 
@@ -40,7 +63,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* $(foreach kind,A2O1A1 AOI INV O2A1O1 OAI HA MAJI
 # LAYOUT
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/grasse_prs/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(DESIGN_ROOT)/flow/config.mk WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(DESIGN_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
   DESIGN_ROOT=$(DESIGN_ROOT) SYNTH_OUT=$(BUILD)/synth FLOORPLAN_DIR=$(FLOORPLAN_DIR) SLICES_TCL=$(SLICES_TCL) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   $(ORFS_TOOL_VARS) \
@@ -71,18 +94,19 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: eco1-src eco1-synth eco1-edits eco1 eco1-own-checks eco1-timing all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows drc-seeds FORCE
+PHONY_EXTRA := profile released-views
+.PHONY: $(PHONY_EXTRA) eco1-src eco1-synth eco1-edits eco1 eco1-own-checks eco1-timing all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows drc-seeds FORCE
 all: finish views
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 $(STAMPS)/synth.sum: FORCE
 	$(call checksum,$@,$(SYNTH_INPUTS),$(NUM_ENTRIES) $(SYNTH_SETUP_MARGIN) $(SLOW_CELLS) $(SRAM_LIBS) $(SYNTH_EXE))
 
 $(BUILD)/synth/grasse_prs.v: $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' \
-	  DESIGN_TOP=grasse_prs NUM_ENTRIES=$(NUM_ENTRIES) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SDC=constraints/func.sdc \
+	  DESIGN_TOP=grasse_prs NUM_ENTRIES=$(NUM_ENTRIES) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SDC=$(FUNC_SDC) \
 	  SYNTH_RTL_FILES='$(RTL_FILES)' $(call synth_command,$(BUILD)/synth) \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	$(PYTHON) flow/vt_share.py $(BUILD)/synth/cells.rpt | tee $(BUILD)/synth/vt_share.txt
@@ -90,7 +114,7 @@ $(BUILD)/synth/grasse_prs.v: $(STAMPS)/synth.sum
 synth: $(BUILD)/synth/grasse_prs.v
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(BUILD)/synth/grasse_prs.v constraints/func.sdc flow/config.mk flow/hooks/post_floorplan.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/synth/grasse_prs.v $(FUNC_SDC) $(FLOW_CONFIG_FILES) flow/hooks/post_floorplan.tcl \
   $(wildcard $(FLOORPLAN_DIR)/*.tcl) $(ORFS_TOOL_FILES)
 $(STAMPS)/floorplan.sum: $(BUILD)/synth/grasse_prs.v FORCE
 	$(call checksum,$@,$(FLOORPLAN_INPUTS),$(LAYOUT_DONT_USE) $(OPENROAD_EXE))
@@ -98,14 +122,14 @@ $(STAMPS)/floorplan.sum: $(BUILD)/synth/grasse_prs.v FORCE
 $(BUILD)/floorplan/grasse_prs.def: $(STAMPS)/floorplan.sum
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/synth/grasse_prs.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	$(call write_views,floorplan,$(ORFS_RESULTS)/2_floorplan,0)
 
 floorplan: $(BUILD)/floorplan/grasse_prs.def
 
 # PLACEMENT
-PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/hooks/post_global_place.tcl \
+PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIG_FILES) flow/hooks/post_global_place.tcl $(GRADE_PLACE_HOOKS) \
   $(wildcard $(FLOORPLAN_DIR)/*.tcl)
 $(STAMPS)/place.sum: $(BUILD)/floorplan/grasse_prs.def FORCE
 	$(call checksum,$@,$(PLACE_INPUTS),$(LAYOUT_DONT_USE))
@@ -117,7 +141,7 @@ $(BUILD)/place/grasse_prs.def: $(STAMPS)/place.sum
 place: $(BUILD)/place/grasse_prs.def
 
 # CLOCK TREE
-CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb flow/config.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl constraints/func.sdc
+CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG_FILES) flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl $(FUNC_SDC)
 $(STAMPS)/cts.sum: $(BUILD)/place/grasse_prs.def FORCE
 	$(call checksum,$@,$(CTS_INPUTS),$(LAYOUT_DONT_USE))
 
@@ -131,7 +155,7 @@ cts: $(BUILD)/cts/grasse_prs.def
 # Judged on its own before detailed routing: the congestion table and the
 # stage's slack decide whether detailed routing is worth starting.
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/grasse_prs/base
-GROUTE_INPUTS = $(ORFS_RESULTS)/4_cts.odb flow/config.mk
+GROUTE_INPUTS = $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG_FILES)
 $(STAMPS)/groute.sum: $(BUILD)/cts/grasse_prs.def FORCE
 	$(call checksum,$@,$(GROUTE_INPUTS),$(LAYOUT_DONT_USE))
 
@@ -144,7 +168,7 @@ $(BUILD)/groute/congestion.txt: $(STAMPS)/groute.sum
 groute: $(BUILD)/groute/congestion.txt
 
 # DETAILED ROUTING
-ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk
+ROUTE_INPUTS = $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIG_FILES)
 $(STAMPS)/route.sum: $(BUILD)/groute/congestion.txt FORCE
 	$(call checksum,$@,$(ROUTE_INPUTS),$(LAYOUT_DONT_USE))
 
@@ -155,7 +179,7 @@ $(BUILD)/route/grasse_prs.def: $(STAMPS)/route.sum
 route: $(BUILD)/route/grasse_prs.def
 
 # FINISH
-FINISH_INPUTS = $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/hooks/pre_final_report.tcl
+FINISH_INPUTS = $(ORFS_RESULTS)/5_route.odb $(FLOW_CONFIG_FILES) flow/hooks/pre_final_report.tcl
 $(STAMPS)/finish.sum: $(BUILD)/route/grasse_prs.def FORCE
 	$(call checksum,$@,$(FINISH_INPUTS),$(LAYOUT_DONT_USE))
 
@@ -169,15 +193,18 @@ finish: $(BUILD)/final/grasse_prs.def
 # CHECKS ON THE PLACED DESIGN
 CHECK_LIBS = $(SLOW_CELLS) $(SRAM_LIBS)
 checks: $(BUILD)/place/grasse_prs.def
-	CHECK_SDC=constraints/func.sdc bash flow/checks/run_checks.sh $(ORFS_RESULTS)/3_place.odb $(BUILD)/checks/func
+	CHECK_SDC=$(FUNC_SDC) bash flow/checks/run_checks.sh $(ORFS_RESULTS)/3_place.odb $(BUILD)/checks/func
 	CHECK_SDC=constraints/shift.sdc bash flow/checks/run_checks.sh $(ORFS_RESULTS)/3_place.odb $(BUILD)/checks/shift
-CHECK_SDC ?= constraints/func.sdc
+CHECK_SDC ?= $(FUNC_SDC)
+# The SDC of a mode, func or shift, in a shell loop over $$mode
+mode_sdc = $$([ $(1) = func ] && echo $(FUNC_SDC) || echo constraints/$(1).sdc)
 export CHECK_LIBS OPENROAD_EXE
 
 # TIMING BY CORNER
 # One session a corner on a stage's database: TIMING_STAGE=cts (estimates from
 # placement), groute or route (global-route estimates) or final (the flow's SPEF).
 TIMING_STAGE ?= cts
+TIMING_ODB_place = 3_place
 TIMING_ODB_cts   = 4_cts
 TIMING_ODB_groute = 5_1_grt
 TIMING_ODB_route = 5_route
@@ -189,13 +216,27 @@ timing:
 	  libs='$(SLOW_CELLS) $(SRAM_LIBS)'; [ $$corner = fast ] && libs='$(FAST_CELLS) $(SRAM_LIBS)'; \
 	  report=$(BUILD)/timing/$(TIMING_STAGE)/$(TIMING_MODE)_$$corner.rpt; \
 	  TIMING_ODB=$(ORFS_RESULTS)/$(TIMING_ODB_$(TIMING_STAGE)).odb TIMING_LIBS="$$libs" TIMING_CORNER=$$corner \
-	    TIMING_SDC=constraints/$(TIMING_MODE).sdc TIMING_REPORT=$$report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    TIMING_SDC=$(if $(filter func,$(TIMING_MODE)),$(FUNC_SDC),constraints/$(TIMING_MODE).sdc) TIMING_REPORT=$$report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    TIMING_PARASITICS=$(if $(filter cts,$(TIMING_STAGE)),placement,global_routing) \
 	    TIMING_SPEF=$(if $(filter final,$(TIMING_STAGE)),$(ORFS_RESULTS)/6_final.spef) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/corner_timing.tcl > $$report.log 2>&1 \
 	    || { tail -20 $$report.log; exit 1; }; \
 	  head -5 $$report; grep "^clock_mean\|^port_register" $$report; \
 	done
+
+# SLACK PROFILE
+# Setup at SS by unit, the endpoints within 0 to 100 ps and the 20 worst paths
+# of a stage (TIMING_STAGE as for timing), for reading where a clock is missed.
+profile:
+	@mkdir -p $(BUILD)/timing/$(TIMING_STAGE)
+	report=$(BUILD)/timing/$(TIMING_STAGE)/profile_slow.rpt; \
+	TIMING_ODB=$(ORFS_RESULTS)/$(TIMING_ODB_$(TIMING_STAGE)).odb TIMING_LIBS='$(SLOW_CELLS) $(SRAM_LIBS)' TIMING_CORNER=slow \
+	  TIMING_SDC=$(FUNC_SDC) PROFILE_REPORT=$$report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  TIMING_PARASITICS=$(if $(filter place cts,$(TIMING_STAGE)),placement,global_routing) \
+	  TIMING_SPEF=$(if $(filter final,$(TIMING_STAGE)),$(ORFS_RESULTS)/6_final.spef) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/slack_profile.tcl > $$report.log 2>&1 \
+	  || { tail -20 $$report.log; exit 1; }; \
+	cat $$report
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # EQUIV_STAGE=cts (or route, final) proves a later netlist the same way.
@@ -216,10 +257,18 @@ VIEWS_LIBS_FF  = $(FAST_CELLS) $(SRAM_LIBS)
 # The views are of the released layout, that of ECO 1 (release 1.1). The own
 # checks take FINAL_DIR, FINAL_RESULTS, CHECKS_DIR and SIGNOFF_NAME of the
 # layout that they judge, by default the 1.0.1 one.
+# With GRADE=1200 they are those of the grade's own layout.
+ifeq ($(GRADE),1200)
+RELEASED_DIR     = $(BUILD)/final
+RELEASED_RESULTS = $(ORFS_RESULTS)
+RELEASED_CONFIG  = signoff/grasse_prs_1200.toml
+RELEASED_NAME    = grasse_prs_1200
+else
 RELEASED_DIR     = $(DESIGN_ROOT)/build/eco1/final
 RELEASED_RESULTS = $(BUILD)/orfs/results/asap7/grasse_prs/eco1
 RELEASED_CONFIG  = signoff/grasse_prs_eco1.toml
 RELEASED_NAME    = grasse_prs_eco1
+endif
 FINAL_DIR     ?= $(BUILD)/final
 FINAL_RESULTS ?= $(ORFS_RESULTS)
 CHECKS_DIR    ?= $(BUILD)
@@ -227,11 +276,19 @@ SIGNOFF_NAME  ?= grasse_prs
 signoff_spef_dir = $(if $(1),$(shell cmp -s $(1)/layout/final.def $(2)/grasse_prs.def && echo $(1)/parasitics))
 VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(RELEASED_NAME)))
 VIEWS_SPEF_DIR = $(call signoff_spef_dir,$(VIEWS_SIGNOFF),$(RELEASED_DIR))
-views: $(RELEASED_DIR)/grasse_prs.def
+# make views writes both released layouts' views: release 1.1 in
+# build/flow/views and the 1.2 GHz grade in build/g1200/views.
+ifeq ($(GRADE),)
+views: eco1 eco1-src grade1200
+	$(MAKE) released-views
+	$(G1200_MAKE) released-views
+endif
+
+released-views: $(RELEASED_DIR)/grasse_prs.def
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/sdc $(VIEWS)/logs
 	cp $(RELEASED_DIR)/grasse_prs.gds $(VIEWS)/grasse_prs.gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/sdc/
-	grep -v 'set_driving_cell' constraints/func.sdc > $(VIEWS)/logs/func_model.sdc
+	cp $(FUNC_SDC) constraints/shift.sdc $(VIEWS)/sdc/
+	grep -v 'set_driving_cell' $(FUNC_SDC) > $(VIEWS)/logs/func_model.sdc
 	! grep -n driving_cell $(VIEWS)/logs/func_model.sdc
 	@echo "views: parasitics $(or $(VIEWS_SPEF_DIR),extracted with the platform's rules)"
 	@layout=1; for corner in $(VIEWS_CORNERS); do \
@@ -253,7 +310,7 @@ views: $(RELEASED_DIR)/grasse_prs.def
 	$(PYTHON) scripts/scan_order.py $(VIEWS)/grasse_prs.v $(VIEWS)/grasse_prs_scan.txt
 	@for mode in func shift; do \
 	  VIEWS_LIBS='$(VIEWS_LIBS_SS)' VIEWS_NETLIST=$(VIEWS)/grasse_prs.v VIEWS_SPEF=$(VIEWS)/grasse_prs_SS.spef \
-	    VIEWS_SDC=constraints/$$mode.sdc VIEWS_WRITTEN_SDC=$(VIEWS)/sdc/grasse_prs_$$mode.sdc \
+	    VIEWS_SDC=$(call mode_sdc,$$mode) VIEWS_WRITTEN_SDC=$(VIEWS)/sdc/grasse_prs_$$mode.sdc \
 	    sta -no_init -no_splash -exit flow/write_mode_sdc.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1; \
 	  grep -q "^# generated by" $(VIEWS)/sdc/grasse_prs_$$mode.sdc || { tail -20 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
 	done
@@ -280,7 +337,7 @@ views: $(RELEASED_DIR)/grasse_prs.def
 	for mode in func shift; do for corner in SS FF; do \
 	  libs='$(VIEWS_LIBS_SS)'; [ $$corner = FF ] && libs='$(VIEWS_LIBS_FF)'; pair=; \
 	  for file in committed handoff; do \
-	    sdc=constraints/$$mode.sdc; also=$(VIEWS)/sdc/grasse_prs_$$mode.sdc; \
+	    sdc=$(call mode_sdc,$$mode); also=$(VIEWS)/sdc/grasse_prs_$$mode.sdc; \
 	    [ $$file = handoff ] && sdc=$(VIEWS)/sdc/grasse_prs_$$mode.sdc && also=; \
 	    SDC_LIBS="$$libs" SDC_NETLIST=$(VIEWS)/grasse_prs.v SDC_SPEF=$(VIEWS)/grasse_prs_$$corner.spef \
 	      SDC_IN=$$sdc SDC_ALSO=$$also SDC_OUT=$(VIEWS)/logs/sdc_$${mode}_$${corner}_$$file.sdc \
@@ -321,7 +378,7 @@ input-hold: $(FINAL_DIR)/grasse_prs.def
 	  libs='$(VIEWS_LIBS_SS)'; [ $$corner = TT ] && libs='$(VIEWS_LIBS_TT)'; [ $$corner = FF ] && libs='$(VIEWS_LIBS_FF)'; \
 	  spef=$(if $(HOLD_SPEF_DIR),$(HOLD_SPEF_DIR)/$$corner.spef,$(FINAL_RESULTS)/6_final.spef); \
 	  log=$(HOLD_DIR)/$${mode}_$${corner}_$$driver.log; \
-	  HOLD_ODB=$(FINAL_RESULTS)/6_final.odb HOLD_SPEF=$$spef HOLD_LIBS="$$libs" HOLD_SDC=constraints/$$mode.sdc \
+	  HOLD_ODB=$(FINAL_RESULTS)/6_final.odb HOLD_SPEF=$$spef HOLD_LIBS="$$libs" HOLD_SDC=$(call mode_sdc,$$mode) \
 	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_DRIVER=$$driver PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/input_hold.tcl > $$log 2>&1 || failed=1; \
 	  grep -q "^input_hold: PASS" $$log || failed=1; \
@@ -358,25 +415,38 @@ drc-windows: $(BUILD)/final/grasse_prs.def
 
 # SIGN-OFF
 # The views and the input-hold check read sign-off's parasitics from its
-# folder, build/flow/signoff/grasse_prs.
-# Both layouts: release 1.0.1 and ECO 1 on it. Each whole run takes about 50
-# minutes, most of it in the gate-level runs, so the two go side by side.
-SIGNOFF_JOBS ?= 6
-signoff: finish eco1 eco1-src
+# folder: build/flow/signoff/NAME for the 1.0625 GHz layouts and
+# build/g1200/signoff/grasse_prs_1200 for the 1.2 GHz grade.
+# All three layouts: release 1.0.1, ECO 1 on it (release 1.1) and the 1.2 GHz
+# grade. Each whole run takes about 50 minutes, most of it in the gate-level
+# runs, so the three go side by side, four threads each.
+SIGNOFF_JOBS ?= 4
+G1200_SIGNOFF = $(DESIGN_ROOT)/build/g1200/signoff
+signoff: finish eco1 eco1-src grade1200
+	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF)
 	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs > $(BUILD)/signoff_grasse_prs.log 2>&1 & base=$$!; \
 	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs_eco1 > $(BUILD)/signoff_grasse_prs_eco1.log 2>&1 & eco=$$!; \
-	status=0; wait $$base || status=1; wait $$eco || status=1; \
-	tail -3 $(BUILD)/signoff_grasse_prs.log $(BUILD)/signoff_grasse_prs_eco1.log; exit $$status
+	signoff run signoff/grasse_prs_1200.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200 > $(G1200_SIGNOFF)/grasse_prs_1200.log 2>&1 & grade=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	tail -3 $(BUILD)/signoff_grasse_prs.log $(BUILD)/signoff_grasse_prs_eco1.log $(G1200_SIGNOFF)/grasse_prs_1200.log; exit $$status
 	$(MAKE) own-checks
 	$(MAKE) eco1-own-checks
+	$(G1200_MAKE) own-checks
 	$(MAKE) views
 
-# The release bars on the released layout, after make signoff
-release: eco1 eco1-src
-	signoff run $(RELEASED_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$(RELEASED_NAME)
+# The release bars on both released layouts, release 1.1 (ECO 1) at
+# 1.0625 GHz and the 1.2 GHz grade, after make signoff
+release: eco1 eco1-src grade1200
+	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_eco1 \
+	  > $(BUILD)/release_grasse_prs_eco1.log 2>&1 & eco=$$!; \
+	signoff run signoff/grasse_prs_1200.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_1200 \
+	  > $(BUILD)/release_grasse_prs_1200.log 2>&1 & grade=$$!; \
+	status=0; wait $$eco || status=1; wait $$grade || status=1; \
+	tail -3 $(BUILD)/release_grasse_prs_eco1.log $(BUILD)/release_grasse_prs_1200.log; exit $$status
 
+EARLY_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,signoff/grasse_prs.toml)
 early: place
-	signoff run signoff/grasse_prs.toml --early $(BUILD)/place/grasse_prs.def
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/place/grasse_prs.def
 
 ci:
 	bash .ci/run
@@ -485,4 +555,7 @@ power-sources: $(BUILD)/final/grasse_prs.def $(RELEASED_DIR)/grasse_prs.def
 	$(PYTHON) flow/power_sources.py $(BUILD)/final/grasse_prs.def signoff/grasse_prs.toml
 	$(PYTHON) flow/power_sources.py $(RELEASED_DIR)/grasse_prs.def signoff/grasse_prs_eco1.toml
 
+ifeq ($(GRADE),)
 include eco/eco1.mk
+endif
+include flow/grade1200.mk

@@ -50,6 +50,12 @@ def read_make_settings(path):
         text = handle.read().replace("\\\n", " ")
     for line in text.splitlines():
         line = line.split("#", 1)[0].strip()
+        # A grade's settings include the base file: $(DESIGN_ROOT) is the project's root
+        included = re.match(r"include\s+\$\(DESIGN_ROOT\)/(\S+)$", line)
+        if included:
+            root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+            settings.update(read_make_settings(os.path.join(root, included.group(1))))
+            continue
         found = re.match(r"(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)$", line)
         if found:
             name, operator, value = found.groups()
