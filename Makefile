@@ -99,14 +99,16 @@ PHONY_EXTRA := profile released-views
 all: finish views
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+# SYNTH_SDC_FILE: the constraints that synthesis reads, by default the layout's.
+SYNTH_SDC_FILE ?= $(FUNC_SDC)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC_FILE)
 $(STAMPS)/synth.sum: FORCE
 	$(call checksum,$@,$(SYNTH_INPUTS),$(NUM_ENTRIES) $(SYNTH_SETUP_MARGIN) $(SLOW_CELLS) $(SRAM_LIBS) $(SYNTH_EXE))
 
 $(BUILD)/synth/grasse_prs.v: $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' \
-	  DESIGN_TOP=grasse_prs NUM_ENTRIES=$(NUM_ENTRIES) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SDC=$(FUNC_SDC) \
+	  DESIGN_TOP=grasse_prs NUM_ENTRIES=$(NUM_ENTRIES) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SDC=$(SYNTH_SDC_FILE) \
 	  SYNTH_RTL_FILES='$(RTL_FILES)' $(call synth_command,$(BUILD)/synth) \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	$(PYTHON) flow/vt_share.py $(BUILD)/synth/cells.rpt | tee $(BUILD)/synth/vt_share.txt
@@ -209,16 +211,21 @@ TIMING_ODB_cts   = 4_cts
 TIMING_ODB_groute = 5_1_grt
 TIMING_ODB_route = 5_route
 TIMING_ODB_final = 6_final
+# TIMING_STAGE=signoff: the final database with sign-off's parasitics of this layout
+TIMING_ODB_signoff = 6_final
+TIMING_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 TIMING_MODE ?= func
 timing:
 	@mkdir -p $(BUILD)/timing/$(TIMING_STAGE)
 	@for corner in slow fast; do \
 	  libs='$(SLOW_CELLS) $(SRAM_LIBS)'; [ $$corner = fast ] && libs='$(FAST_CELLS) $(SRAM_LIBS)'; \
 	  report=$(BUILD)/timing/$(TIMING_STAGE)/$(TIMING_MODE)_$$corner.rpt; \
+	  spef=$(TIMING_SIGNOFF)/parasitics/SS.spef; [ $$corner = fast ] && spef=$(TIMING_SIGNOFF)/parasitics/FF.spef; \
+	  $(if $(filter signoff,$(TIMING_STAGE)),test -s $$spef || { echo "timing: no sign-off parasitics $$spef"; exit 1; };) \
 	  TIMING_ODB=$(ORFS_RESULTS)/$(TIMING_ODB_$(TIMING_STAGE)).odb TIMING_LIBS="$$libs" TIMING_CORNER=$$corner \
 	    TIMING_SDC=$(if $(filter func,$(TIMING_MODE)),$(FUNC_SDC),constraints/$(TIMING_MODE).sdc) TIMING_REPORT=$$report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    TIMING_PARASITICS=$(if $(filter cts,$(TIMING_STAGE)),placement,global_routing) \
-	    TIMING_SPEF=$(if $(filter final,$(TIMING_STAGE)),$(ORFS_RESULTS)/6_final.spef) \
+	    TIMING_SPEF=$(if $(filter final,$(TIMING_STAGE)),$(ORFS_RESULTS)/6_final.spef)$(if $(filter signoff,$(TIMING_STAGE)),$$spef) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/corner_timing.tcl > $$report.log 2>&1 \
 	    || { tail -20 $$report.log; exit 1; }; \
 	  head -5 $$report; grep "^clock_mean\|^port_register" $$report; \
@@ -231,7 +238,7 @@ profile:
 	@mkdir -p $(BUILD)/timing/$(TIMING_STAGE)
 	report=$(BUILD)/timing/$(TIMING_STAGE)/profile_slow.rpt; \
 	TIMING_ODB=$(ORFS_RESULTS)/$(TIMING_ODB_$(TIMING_STAGE)).odb TIMING_LIBS='$(SLOW_CELLS) $(SRAM_LIBS)' TIMING_CORNER=slow \
-	  TIMING_SDC=$(FUNC_SDC) PROFILE_REPORT=$$report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  TIMING_SDC=$(FUNC_SDC) PROFILE_REPORT=$$report TIMING_IDEAL=$(if $(filter place,$(TIMING_STAGE)),1,0) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  TIMING_PARASITICS=$(if $(filter place cts,$(TIMING_STAGE)),placement,global_routing) \
 	  TIMING_SPEF=$(if $(filter final,$(TIMING_STAGE)),$(ORFS_RESULTS)/6_final.spef) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/slack_profile.tcl > $$report.log 2>&1 \
@@ -551,9 +558,10 @@ doc/images/units.png: $(BUILD)/final/grasse_prs.def
 	$(PYTHON) flow/unit_image.py --def $< $(addprefix --lef ,$(IMAGE_LEFS)) --out $(abspath $@)
 
 # The sign-off feed points follow the mesh of the final layout.
-power-sources: $(BUILD)/final/grasse_prs.def $(RELEASED_DIR)/grasse_prs.def
+power-sources: $(BUILD)/final/grasse_prs.def $(RELEASED_DIR)/grasse_prs.def grade1200
 	$(PYTHON) flow/power_sources.py $(BUILD)/final/grasse_prs.def signoff/grasse_prs.toml
 	$(PYTHON) flow/power_sources.py $(RELEASED_DIR)/grasse_prs.def signoff/grasse_prs_eco1.toml
+	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/g1200/final/grasse_prs.def signoff/grasse_prs_1200.toml
 
 ifeq ($(GRADE),)
 include eco/eco1.mk

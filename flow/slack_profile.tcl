@@ -3,16 +3,20 @@
 # slack by unit, the endpoints within 0, 25, 50 and 100 ps, and the worst paths
 # with their start, end and depth. The unit of a register is its instance path
 # without the register's own name, cut after three levels; ports count as
-# "ports". Environment: as flow/corner_timing.tcl, with PROFILE_REPORT and
-# PROFILE_PATHS (the number of worst paths, default 20).
+# "ports". Environment: as flow/corner_timing.tcl, with PROFILE_REPORT,
+# PROFILE_PATHS (the number of worst paths, default 20) and TIMING_IDEAL.
 read_db $::env(TIMING_ODB)
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
 
-set ::clock_tree_built 1
+# Before the tree (TIMING_IDEAL=1, at placement) the clocks are ideal.
+set ideal [expr {[info exists ::env(TIMING_IDEAL)] && $::env(TIMING_IDEAL)}]
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -25,6 +25,10 @@ UNITS = [
 OTHER_REGISTERS = ("other registers", 0x303030)
 LOGIC = ("logic", 0xD4D4D4)
 MACROS = ("SRAM macros", 0x4A5560)
+# Spare cells (the 1.2 GHz grade) are drawn on top, each grown by a margin so that they show
+SPARES = ("spare cells", 0x00E000)
+SPARE_PREFIX = "spare_"
+SPARE_GROW_UM = 0.6
 
 REGISTER_CELLS = ("SDF", "DFF", "ASYNC_DFF", "DHL", "DLL")
 SKIPPED_CELLS = ("FILLER", "DECAP", "TAPCELL")
@@ -161,6 +165,7 @@ def main():
         styles.append((label + " slice", shade(colour, 0.62), shade(colour, 0.62)))
     styles.append((OTHER_REGISTERS[0], OTHER_REGISTERS[1], OTHER_REGISTERS[1]))
     styles.append((MACROS[0], MACROS[1], 0x1E2328))
+    styles.append((SPARES[0], SPARES[1], 0x005000))
     styles.append(("outline", 0xFFFFFF, 0x000000))
     styles.append(("macro text", 0xFFFFFF, 0xFFFFFF))
     styles.append(("text", 0x000000, 0x000000))
@@ -190,6 +195,9 @@ def main():
                 text = text.transformed(db.Trans(db.Trans.R90))
             centre = box.center() - text.bbox().to_dtype(layout.dbu).center()
             top.shapes(layers["macro text"]).insert(text.transformed(db.Trans(centre.to_itype(layout.dbu))))
+        elif name.startswith(SPARE_PREFIX):
+            group = SPARES[0]
+            box = box.enlarged(SPARE_GROW_UM, SPARE_GROW_UM)
         elif master.startswith(REGISTER_CELLS):
             group = unit_of(name)
             # The slice columns are placed before global placement and stay fixed
@@ -210,6 +218,8 @@ def main():
     # LEGEND
     entries = [(label, label) for label, _, _ in UNITS]
     entries += [(OTHER_REGISTERS[0], OTHER_REGISTERS[0]), (LOGIC[0], "logic and clock tree"), (MACROS[0], MACROS[0])]
+    if counts.get(SPARES[0]):
+        entries.append((SPARES[0], f"spare cells ({counts[SPARES[0]]})"))
     column_width = (x1 - x0) / LEGEND_COLUMNS
     rows = (len(entries) + LEGEND_COLUMNS - 1) // LEGEND_COLUMNS + 1
     legend_top = y0 - MARGIN_UM
@@ -218,7 +228,7 @@ def main():
         column, row = index % LEGEND_COLUMNS, index // LEGEND_COLUMNS
         left = x0 + column * column_width
         bottom = legend_top - (row + 1) * LEGEND_ROW_UM
-        if group in (OTHER_REGISTERS[0], LOGIC[0], MACROS[0]):
+        if group in (OTHER_REGISTERS[0], LOGIC[0], MACROS[0], SPARES[0]):
             top.shapes(layers[group]).insert(db.DBox(left, bottom, left + 2 * swatch, bottom + swatch))
         else:
             top.shapes(layers[group]).insert(db.DBox(left, bottom, left + swatch, bottom + swatch))
@@ -256,10 +266,11 @@ def main():
     view.save_image_with_options(arguments.out, arguments.width, height, 0, 1, 0, area, False)
     mark_generated(arguments.out)
 
-    registers = sum(count for group, count in counts.items() if group not in (LOGIC[0], MACROS[0]))
+    registers = sum(count for group, count in counts.items() if group not in (LOGIC[0], MACROS[0], SPARES[0]))
     slices = sum(count for group, count in counts.items() if group.endswith(" slice"))
     print(f"unit_image: {arguments.out}, {arguments.width} x {height} px, {registers} registers "
-          f"({slices} in slice columns), {counts.get(LOGIC[0], 0)} logic cells, {counts.get(MACROS[0], 0)} macros")
+          f"({slices} in slice columns), {counts.get(LOGIC[0], 0)} logic cells, {counts.get(MACROS[0], 0)} macros, "
+          f"{counts.get(SPARES[0], 0)} spare cells")
     return 0
 
 
