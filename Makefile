@@ -94,7 +94,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-PHONY_EXTRA := profile released-views
+PHONY_EXTRA := profile released-views spares
 .PHONY: $(PHONY_EXTRA) eco1-src eco1-synth eco1-edits eco1 eco1-own-checks eco1-timing all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows drc-seeds FORCE
 all: finish views
 
@@ -240,7 +240,7 @@ profile:
 	TIMING_ODB=$(ORFS_RESULTS)/$(TIMING_ODB_$(TIMING_STAGE)).odb TIMING_LIBS='$(SLOW_CELLS) $(SRAM_LIBS)' TIMING_CORNER=slow \
 	  TIMING_SDC=$(FUNC_SDC) PROFILE_REPORT=$$report TIMING_IDEAL=$(if $(filter place,$(TIMING_STAGE)),1,0) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  TIMING_PARASITICS=$(if $(filter place cts,$(TIMING_STAGE)),placement,global_routing) \
-	  TIMING_SPEF=$(if $(filter final,$(TIMING_STAGE)),$(ORFS_RESULTS)/6_final.spef) \
+	  TIMING_SPEF=$(if $(filter final,$(TIMING_STAGE)),$(ORFS_RESULTS)/6_final.spef)$(if $(filter signoff,$(TIMING_STAGE)),$(TIMING_SIGNOFF)/parasitics/SS.spef) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/slack_profile.tcl > $$report.log 2>&1 \
 	  || { tail -20 $$report.log; exit 1; }; \
 	cat $$report
@@ -481,6 +481,14 @@ own-checks: finish
 	$(MAKE) xcheck
 	$(MAKE) input-hold
 	$(MAKE) clock-gating
+	$(if $(filter 1200,$(GRADE)),$(MAKE) spares)
+
+# Where the spare cells of the 1.2 GHz grade are, and that each cluster is
+# whole, placed and tied (flow/spare_report.py)
+spares: $(BUILD)/final/grasse_prs.def
+	mkdir -p $(CHECKS_DIR)/spares
+	$(PYTHON) flow/spare_report.py $(BUILD)/final/grasse_prs.def $(BUILD)/orfs/reports/asap7/grasse_prs/base/spares.txt --rst \
+	  > $(CHECKS_DIR)/spares/report.txt; status=$$?; cat $(CHECKS_DIR)/spares/report.txt; exit $$status
 
 ECO1_CHECKS = FINAL_DIR=$(DESIGN_ROOT)/build/eco1/final FINAL_RESULTS=$(RELEASED_RESULTS) CHECKS_DIR=$(DESIGN_ROOT)/build/eco1 \
   SIGNOFF_NAME=grasse_prs_eco1

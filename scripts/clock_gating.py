@@ -10,6 +10,7 @@ AXI_GATE = "u_clk_div.u_gate.u_icg"
 GATE_CELLS = ("ICG",)
 TRANSPARENT_CELLS = ("BUF", "INV", "HB")
 SRAM_CELLS = ("fakeram",)
+SPARE_PREFIX = "spare_"
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L", "rd_out"}
 
 # Share of flops behind a gate on the routed layout, 75.0% (7,582 of 10,107),
@@ -342,14 +343,19 @@ def classify(instances):
     flops = []
     gates = []
     srams = []
+    spares = []
     for cell, name, pins in instances:
-        if cell.startswith(GATE_CELLS):
+        # Spare flops of the 1.2 GHz grade (flow/hooks/spares.tcl) hold no design state
+        if name.startswith(SPARE_PREFIX):
+            if "CLK" in pins:
+                spares.append(name)
+        elif cell.startswith(GATE_CELLS):
             gates.append(name)
         elif cell.startswith(SRAM_CELLS):
             srams.append((name, cell, pins.get("clk")))
         elif "CLK" in pins:
             flops.append((name, cell, pins["CLK"]))
-    return flops, gates, srams
+    return flops, gates, srams, spares
 
 
 def main():
@@ -369,7 +375,7 @@ def main():
         print(f"clock_gating: FAIL (report {arguments.out})")
         return 1
     tree = ClockTree(ports, instances, assigns)
-    flops, gates, srams = classify(instances)
+    flops, gates, srams, spares = classify(instances)
 
     errors = []
     if not flops:
@@ -432,6 +438,7 @@ def main():
         ("ungated flops", f"{len(ungated)}"),
         ("untraced clock pins", f"{sum(1 for name, _, _ in flops + srams if name not in behind)}"),
         ("gated share floor", f"{arguments.min_share:.1f}%"),
+        ("spare flops, not counted", f"{len(spares)}"),
     ]
     width = max(len(label) for label, _ in rows)
     lines += [f"{label:<{width}}  {value}" for label, value in rows]
@@ -491,7 +498,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
 
     srams_gated = sum(1 for name, _, _ in srams if behind.get(name))
-    print(f"clock_gating: {len(gates)} gates ({len(other_gates)} enable gates and the AXI gate), {len(flops)} flops")
+    print(f"clock_gating: {len(gates)} gates ({len(other_gates)} enable gates and the AXI gate), {len(flops)} flops"
+          + (f", and {len(spares)} spare flops not counted" if spares else ""))
     print(f"clock_gating: {len(gated)} flops gated ({share:.1f}%), {len(axi_only)} behind the AXI gate only, "
           f"{len(ungated)} ungated, {len(flops) - len(traced_flops)} untraced")
     print(f"clock_gating: SRAM clocks gated {srams_gated} of {len(srams)}")
