@@ -56,6 +56,10 @@ reason = "registers are word-aligned and address bits 1:0 are ignored (grasse_pr
 # The modem's grid joins the M8 and M9 mesh only at the die edges, so the drop
 # is judged from feed points on the strap ends there, not from every strap.
 [power]
+# The bench runs at the period of the patched copy's design JSON (941 ps),
+# which is cycle for cycle the same; power is taken from the workload run at
+# the grade's 833 ps.
+workload = "+test=workload +cases=build/eco1/src/tests/cases/ +period_ns=0.833"
 # BEGIN POWER SOURCES (flow/power_sources.py)
 sources.VDD = [
   ["M8", 0.800, 9.920],
