@@ -115,8 +115,12 @@ def trace_chains(instances, aliases):
                 break
         lengths.append((length, inversions % 2 if length is not None else None))
     scan_flops = sum(1 for cell, _ in instances.values() if SCAN_CELL.match(cell))
-    other_flops = sorted({cell for cell, _ in instances.values()
-                          if FLOP_CELL.match(cell) and not SCAN_CELL.match(cell)})
+    # Spare flops (flow/hooks/spares.tcl) hold no design state and stay out of the chains
+    other_flops = sorted({cell for name, (cell, _) in instances.items()
+                          if FLOP_CELL.match(cell) and not SCAN_CELL.match(cell) and not name.startswith("spare_")})
+    spare_flops = sum(1 for name, (cell, _) in instances.items() if FLOP_CELL.match(cell) and name.startswith("spare_"))
+    if spare_flops:
+        print(f"{spare_flops} spare flops, in no chain")
     if len(seen) != scan_flops:
         errors.append(f"{scan_flops - len(seen)} of {scan_flops} scan flops are in no chain")
     if other_flops:
@@ -132,6 +136,12 @@ SEQUENTIAL_MODELS = {
   output reg QN;
   input D, SE, SI, CLK;
   always @(posedge CLK) QN <= ~(SE ? SI : D);
+endmodule""",
+    # The spare flops of the 1.2 GHz grade: no scan input, in no chain
+    "DFFHQN": """module {name} (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+  always @(posedge CLK) QN <= ~D;
 endmodule""",
     "ICG": """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
