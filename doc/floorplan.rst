@@ -239,6 +239,17 @@ On the routed layout of run r7 all 60 items pass, and the scan part traces
 and one with an odd number of inverters on a chain link each fail it, and
 the routed DEF of run r5, whose die was 1.560:1, fails the outline items.
 
+The 1.2 GHz grade
+-----------------
+
+The grade keeps this floorplan: the same outline, macro positions, pins,
+power grid, slice columns and scan stitch (``flow/config_1200.mk``
+includes the settings of the 1.0625 GHz grade). It adds 540 spare cells
+after global placement, in 36 clusters at the centroids of the 36 fullest
+of 9 x 5 bins (``flow/hooks/spares.tcl``; positions in
+``doc/integration.rst``, Spare cells). The floorplan check passes all 60
+items on its routed layout too.
+
 Open items
 ----------
 

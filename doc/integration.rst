@@ -2,7 +2,8 @@ grasse_prs integration notes
 ============================
 
 These notes are for the team that places grasse_prs in the modem, and
-describe release 1.0 (run r7, signed off). The ports and registers are in
+describe release 1.0 (run r7, signed off) and, in a section of their own,
+the 1.2 GHz grade of release 1.2. The ports and registers are in
 ``doc/interface.rst``.
 
 Clock and enable
@@ -198,6 +199,119 @@ the other eleven  632    ``scan_in``
 
 Chains 8 and 9 also have inverter pairs on some links, which the file lists
 stage by stage.
+
+The 1.2 GHz grade
+-----------------
+
+The grade ``grasse_prs_1200`` is the function of release 1.1 laid out anew
+for an 833 ps core clock, as a drop-in: its die, ports, pin positions and
+pin order are those of release 1.1 (sign-off's ``frozen`` check against the
+routed DEF of 1.1). Everything in these notes holds for it, with the
+figures below in place of those of the 1.0625 GHz grade. The record is
+``runs/grade1200.rst``.
+
+- Clocks: ``clk`` at 833 ps, ``axi_clk`` at 1,666 ps (``clk`` with
+  ``aclken`` as before), and scan shift at 5.0 ns. Uncertainty is 28 ps
+  for setup and 8 ps for hold, and the derate 5% (10% on the SRAMs).
+- Port budgets keep their share of the period:
+
+  ==================  ======  =====================
+  Interface           Budget  Clock
+  ==================  ======  =====================
+  RE intake           355 ps  ``clk``, both ways
+  Pass-through        417 ps  ``clk``, both ways
+  Result port         337 ps  ``clk``, both ways
+  AXI4-Lite, ``irq``  797 ps  ``axi_clk``, both ways
+  Other inputs        417 ps  ``clk``
+  ==================  ======  =====================
+
+- Sign-off timing of the grade's layout (whole run ``g1200_whole``):
+  setup +55.9 ps at SS and hold +9.0 ps at FF. The port registers lie
+  within 9.7 ps of the mean clock arrival at SS (limit 30 ps), and input
+  hold holds with the stated driver and with an ideal transition, worst
+  +13.5 ps at FF (``make g1200-input-hold``).
+- Power at TT with the activity of the sustained workload, and static drop:
+
+  =================================  ====================  ====================
+  Figure                             1.0625 GHz (1.1)      1.2 GHz
+  =================================  ====================  ====================
+  Total power                        75.95 mW              86.54 mW
+  SRAMs (estimate)                   55.2 mW               62.6 mW
+  Standard cells                     20.7 mW               24.0 mW
+  of which leakage                   0.10 mW               0.13 mW
+  Static drop, VDD                   1.69% (11.8 mV)       1.92% (13.4 mV)
+  =================================  ====================  ====================
+
+  The SRAM figures are Liberty's own plus the stated figures for the
+  analysis, which the grade scales with the clock (2.3 mW for each 256x32
+  and 5.1 mW for each 256x128, 28.6 mW in all).
+- The bench figures are those of release 1.1: at most 1,316 cycles a
+  symbol and 1,587 of latency, against 1,600 each. At 833 ps a symbol
+  then takes at most 1.10 us.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries 540 spare cells for later metal-only ECOs, about 1% of
+its 54,242 placed cells, in 36 clusters of 15: two ``INVx2``, one
+``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AND2x2``,
+``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``NAND3x1`` and ``XOR2x1``, one
+``DFFHQNx1`` and the ``TIELOx1`` that holds every gate input of its
+cluster low. All are LVT, and their outputs are open. The gates and ties
+are dont_touch in the database. The spare flops are not: their clock pins
+are on ``clk`` and the tree builder balanced them as sinks, so a spare flop
+can take a register's place on the ungated clock. They are not in a scan
+chain.
+
+The clusters stand where the logic is: the core is cut into 9 x 5 bins,
+and each of the 36 bins with the most placed cells has one at the centroid
+of its cells (``flow/hooks/spares.tcl``, after global placement; detailed
+placement then made them legal). By the unit with the most registers in
+each bin: resource table 8, IFFT control 7, scheduler 6, intake 5, IFFT
+datapath 4, power accumulator 2, pass-through 2, result queue 1 and peak
+detect 1. ``doc/images/units_1200.png`` marks them in green. Their boxes
+on the routed layout (``make g1200-spares``, from the routed DEF):
+
+========  ==============  ==============  ================  =====
+Cluster   x (um)          y (um)          Unit of its bin   Cells
+========  ==============  ==============  ================  =====
+spare_00  8.5 to 9.3      11.9 to 14.0    u_passthrough     15
+spare_01  8.3 to 11.4     45.9 to 46.7    u_intake          15
+spare_02  8.8 to 10.6     58.9 to 59.7    u_intake          15
+spare_03  10.7 to 13.2    89.9 to 91.0    u_resource_table  15
+spare_04  12.0 to 14.7    110.2 to 111.2  u_resource_table  15
+spare_05  34.0 to 36.2    43.2 to 44.0    u_intake          15
+spare_06  32.9 to 36.3    91.0 to 91.8    u_resource_table  15
+spare_07  32.8 to 35.3    111.0 to 111.8  u_resource_table  15
+spare_08  62.4 to 64.8    41.6 to 43.2    u_intake          15
+spare_09  62.4 to 64.8    66.2 to 67.0    u_intake          15
+spare_10  57.9 to 60.6    91.0 to 92.1    u_resource_table  15
+spare_11  55.0 to 57.7    111.8 to 112.6  u_resource_table  15
+spare_12  83.5 to 86.5    21.9 to 22.4    datapath          15
+spare_13  83.3 to 86.0    40.0 to 40.8    u_ifft            15
+spare_14  83.3 to 86.5    59.1 to 59.9    u_ifft            15
+spare_15  80.4 to 82.6    91.8 to 92.9    u_resource_table  15
+spare_16  76.6 to 79.3    110.4 to 111.0  u_resource_table  15
+spare_17  99.9 to 102.3   16.5 to 17.3    datapath          15
+spare_18  98.5 to 102.4   40.0 to 41.0    u_ifft            15
+spare_19  99.0 to 102.0   64.5 to 65.1    u_ifft            15
+spare_20  99.7 to 103.0   87.5 to 88.0    u_ifft            15
+spare_21  98.8 to 101.1   112.0 to 112.6  u_scheduler       15
+spare_22  119.6 to 122.3  17.0 to 18.1    u_ifft            15
+spare_23  120.4 to 125.9  32.4 to 41.3    datapath          15
+spare_24  120.5 to 123.4  65.1 to 65.9    datapath          15
+spare_25  120.1 to 122.6  87.5 to 88.3    u_ifft            15
+spare_26  120.6 to 123.2  112.6 to 113.1  u_scheduler       15
+spare_27  143.0 to 146.3  95.3 to 96.1    u_scheduler       15
+spare_28  143.4 to 146.2  111.2 to 112.3  u_scheduler       15
+spare_29  161.2 to 163.5  23.8 to 24.3    u_power_acc       15
+spare_30  166.4 to 169.5  38.3 to 39.1    u_peak_detect     15
+spare_31  168.0 to 171.3  66.4 to 67.2    u_power_acc       15
+spare_32  163.9 to 166.6  88.8 to 89.6    u_scheduler       15
+spare_33  160.9 to 163.3  107.2 to 108.3  u_scheduler       15
+spare_34  191.5 to 194.7  18.4 to 18.9    u_passthrough     15
+spare_35  183.9 to 186.6  34.6 to 35.9    u_result_queue    15
+========  ==============  ==============  ================  =====
 
 Hand-off views
 --------------

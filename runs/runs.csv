@@ -17,3 +17,6 @@ r6e,SRAM clock buffers moved up the tree to arrive no later than their writers,f
 r6,SRAM clock buffers moved up the tree to lead their writers by 25 ps,finish,31.6,0.0,2.8,0,0,54135,8336.1,59.4,sign-off FAIL on record only (cell area moved); setup 40.5 ps at SS and hold 9.3 ps at FF extracted; port-register skew 21.6 ps
 r6f,moved SRAM buffers stand beside the tree,finish,19.6,0.0,9.7,0,0,53991,,,rejected on the flow's timing: 131 ps of slew at an SRAM clock pin at TT (limit 60)
 r7,a driver buffer beside the tree and the SRAM buffer at its pin,finish,49.1,0.0,9.2,0,0,53804,8312.0,59.3,sign-off PASS: setup 55.3 ps at SS and hold 9.1 ps at FF extracted; port-register skew 10.4 ps; IR drop 1.68%
+g1200_t0,1.2 GHz grade trial: the 1.1 RTL at 833 ps through the present flow (eight threads),finish,9.1,0.0,26.7,0,0,53471,,,sign-off (slack and electrical) setup 31.1 ps at SS and hold 9.0 ps at FF; SLVT 5.8%
+g1200_c1,1.2 GHz grade control: the netlist synthesized for 941 ps laid out at 833 ps with spares,finish,-4.5,,21.5,0,0,54724,,,sign-off (slack) setup 18.5 ps at SS and hold 8.6 ps at FF; not kept
+g1200_a1,1.2 GHz grade: 540 spare cells in 36 clusters after global placement (the released layout of the grade),finish,38.8,0.0,26.3,0,0,54242,8389.3,,sign-off PASS (g1200_whole): setup 55.9 ps at SS and hold 9.0 ps at FF; SLVT 9.0%; IR drop 1.92%; 86.54 mW at TT

@@ -13,6 +13,20 @@ grasse_prs,setup_slack_ns,0.055325
 grasse_prs,synth_cells,47561
 grasse_prs,timed_endpoints,43474
 grasse_prs,wire_length_um,501039
+grasse_prs_1200,bench_latency_cycles,1587
+grasse_prs_1200,bench_symbol_cycles,1316
+grasse_prs_1200,cell_area_um2,8389.32
+grasse_prs_1200,core_area_um2,23720.5
+grasse_prs_1200,die_area_um2,26539
+grasse_prs_1200,excepted_endpoints,0
+grasse_prs_1200,exceptions,4
+grasse_prs_1200,hold_slack_ns,0.00904
+grasse_prs_1200,period_ns,0.833
+grasse_prs_1200,power_mw,86.5432
+grasse_prs_1200,setup_slack_ns,0.055884
+grasse_prs_1200,synth_cells,48099
+grasse_prs_1200,timed_endpoints,43474
+grasse_prs_1200,wire_length_um,497956
 grasse_prs_eco1,bench_latency_cycles,1587
 grasse_prs_eco1,bench_symbol_cycles,1316
 grasse_prs_eco1,cell_area_um2,8312.19
