@@ -66,15 +66,15 @@ Unit                                WNS at placement      WNS after CTS
 The 20 worst paths after the tree, read by cause (start and end register,
 cells on the path):
 
-- 8 paths, +20.1 to +43.7 ps, the radix-4 butterfly: three end in
+- 9 paths, +20.1 to +43.7 ps, the radix-4 butterfly: three end in
   ``level1_diff02_real_q[31..33]``, the level-1 difference of the complex
   multiplier's 33-bit sums (``g_cmul[2].sum_real_q`` to
-  ``u_radix4.level1_*``, 23 to 25 cells), and five in
+  ``u_radix4.level1_*``, 23 to 25 cells), and six in
   ``level2_real_q``/``level2_imag_q[*][33..34]``, the top bits of the
-  35-bit level-2 add (24 to 25 cells).
+  35-bit level-2 add (22 to 25 cells).
 - 1 path, +26.1 ps, the power sum: ``u_power_acc.low_square_q`` to
   ``power_q[15]``, the carry of the sum of the squared halves (25 cells).
-- 7 paths, +32.3 to +42.7 ps, the complex multiplier: four product-stage
+- 6 paths, +32.3 to +42.7 ps, the complex multiplier: four product-stage
   paths from ``operand_q`` or ``operand_twiddle_q`` to
   ``product_low_q[41..47]`` (the 16 x 8 products, 21 to 23 cells) and two
   sum-stage paths from ``product_low_q`` to ``sum_real_q[32]`` and
@@ -99,7 +99,7 @@ margin, and then leaves the rest. A control run tells how much of the gain
 came from synthesis and how much from the layout. Run c1 laid out, at
 833 ps, the netlist that synthesis makes for the 1.0625 GHz clock
 (``make grade1200 G1200_BUILD=build/g1200_c1 SYNTH_SDC_FILE=constraints/func.sdc``,
-everything else as in t0 but for the spare cells of a1):
+everything else as in a1, with the spare cells and four threads):
 
 =======================  =============  ============  =============
 Figure                   t0             c1            a1 (final)
