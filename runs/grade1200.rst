@@ -310,7 +310,20 @@ grade. Excerpt of its log::
     setup_slack_ns=0.055884 hold_slack_ns=0.00904 timed_endpoints=43474 exceptions=4 excepted_endpoints=0
   SIGNOFF PASS grasse_prs_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-From its items: port-register skew 9.6 ps at SS (``u_intake.input_tag_q[1]``),
+Release run ``g1200_release``: ``signoff run signoff/grasse_prs_1200.toml
+-j 6 --release`` with the sign-off inputs of commit ``99cc9ec`` (the record
+committed), 64.6 minutes beside the release run of 1.1::
+
+  PASS  record       16 of 16 items passed, 0 s
+  PASS  gatesim      24 of 24 items passed, 3875 s
+  SIGNOFF PASS grasse_prs_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run of 1.1 beside it (``rel12_eco1_release``) gave
+``SIGNOFF PASS grasse_prs_eco1: 30 passed``, and the whole runs of 1.0.1
+and 1.1 in this release (``rel12_101_whole``, ``rel12_eco1_whole``) gave
+29 and 30 passed, on the DEFs that ``make`` rebuilt byte for byte.
+
+From the whole run's items: port-register skew 9.6 ps at SS (``u_intake.input_tag_q[1]``),
 clock skew 34.0 ps, clock slew 29.5 ps at TT, IR drop 1.918% on VDD and
 1.914% on VSS (13.4 mV, at bank B 2), 0 DRC violations with 258 rules,
 coverage 100% of lines and 99.66% of branches, 29 of 30 mutants and 20 of

@@ -1,6 +1,17 @@
 Release records
 ===============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.2 GHz grade, ``signoff/grasse_prs_1200.toml``:
+SIGNOFF PASS on the whole run (``g1200_whole``, 29 checks, recorded) and
+with the release bars (``g1200_release``, 30 checks). Its record is
+``runs/grade1200.rst``. Release 1.1 gave SIGNOFF PASS again with the release
+bars (``rel12_eco1_release``, 30 checks) and whole (``rel12_eco1_whole``,
+30 checks), and release 1.0.1 whole (``rel12_101_whole``, 29 checks), each on
+its routed DEF rebuilt byte for byte.
+
 Release 1.1
 -----------
 
