@@ -84,7 +84,7 @@ cells on the path):
   steers the scheduler's scan (25 to 28 cells).
 
 These are the carry chains that held the 1.0625 GHz grade at +55 to
-+61 ps, and the issue's estimate was that they would need about 55 ps more
++61 ps, and the plan of the grade estimated that they would need about 55 ps more
 at 833 ps. They did not: after the tree they had +20 ps and more, and the
 whole layout gave **+31.1 ps at SS and +9.0 ps at FF at sign-off**
 (``signoff run signoff/grasse_prs_1200.toml --only slack,electrical``, run
@@ -141,7 +141,7 @@ a1 (final)        spare cells for later metal-only ECOs, which the  sign-off +55
 ================  ================================================  =============================================
 
 The trial met the clock with margin, so the implementation steps that the
-issue lists for a miss were not taken, each for a stated reason:
+plan of the grade lists for a miss were not taken, each for a stated reason:
 
 - Vt by script: no path needed it. The flow's repair chose SLVT for 9.0%
   of the cells (below), well inside the 25% limit, and the worst path at
