@@ -95,7 +95,7 @@ endef
 .DELETE_ON_ERROR:
 
 PHONY_EXTRA := profile released-views spares
-.PHONY: $(PHONY_EXTRA) eco1-src eco1-synth eco1-edits eco1 eco1-own-checks eco1-timing all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows drc-seeds FORCE
+.PHONY: $(PHONY_EXTRA) eco1-src eco1-synth eco1-edits eco1 eco1-own-checks eco1-timing eco2-src eco2-synth eco2-edits eco2-spares eco2 eco2-own-checks eco2-timing eco2-spares-check eco2-spares-faults all synth floorplan place cts groute route finish views signoff early ci checks check-faults equiv timing outline images power-sources clean input-hold clock-gating own-checks release pin-table drc-windows drc-seeds FORCE
 all: finish views
 
 # SYNTHESIS
@@ -256,7 +256,7 @@ equiv: $(BUILD)/$(EQUIV_STAGE)/grasse_prs.def
 # HAND-OFF VIEWS
 # One session a corner on the final database. The parasitics are sign-off's
 # own when its copy of the layout is this one, else the platform's rules.
-VIEWS         := $(BUILD)/views
+VIEWS         := $(if $(filter 1200,$(GRADE)),$(DESIGN_ROOT)/build/eco2/views,$(BUILD)/views)
 VIEWS_CORNERS := SS TT FF
 VIEWS_LIBS_SS  = $(SLOW_CELLS) $(SRAM_LIBS)
 VIEWS_LIBS_TT  = $(subst _SS_,_TT_,$(SLOW_CELLS)) $(SRAM_LIBS)
@@ -265,11 +265,12 @@ VIEWS_LIBS_FF  = $(FAST_CELLS) $(SRAM_LIBS)
 # checks take FINAL_DIR, FINAL_RESULTS, CHECKS_DIR and SIGNOFF_NAME of the
 # layout that they judge, by default the 1.0.1 one.
 # With GRADE=1200 they are those of the grade's own layout.
+# The released layout of the 1.2 GHz grade is ECO 2 on the grade (release 1.3).
 ifeq ($(GRADE),1200)
-RELEASED_DIR     = $(BUILD)/final
-RELEASED_RESULTS = $(ORFS_RESULTS)
-RELEASED_CONFIG  = signoff/grasse_prs_1200.toml
-RELEASED_NAME    = grasse_prs_1200
+RELEASED_DIR     = $(DESIGN_ROOT)/build/eco2/final
+RELEASED_RESULTS = $(DESIGN_ROOT)/build/g1200/orfs/results/asap7/grasse_prs/eco2
+RELEASED_CONFIG  = signoff/grasse_prs_1200_eco2.toml
+RELEASED_NAME    = grasse_prs_1200_eco2
 else
 RELEASED_DIR     = $(DESIGN_ROOT)/build/eco1/final
 RELEASED_RESULTS = $(BUILD)/orfs/results/asap7/grasse_prs/eco1
@@ -284,9 +285,10 @@ signoff_spef_dir = $(if $(1),$(shell cmp -s $(1)/layout/final.def $(2)/grasse_pr
 VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(RELEASED_NAME)))
 VIEWS_SPEF_DIR = $(call signoff_spef_dir,$(VIEWS_SIGNOFF),$(RELEASED_DIR))
 # make views writes both released layouts' views: release 1.1 in
-# build/flow/views and the 1.2 GHz grade in build/g1200/views.
+# build/flow/views and release 1.3 (ECO 2 on the 1.2 GHz grade) in
+# build/eco2/views.
 ifeq ($(GRADE),)
-views: eco1 eco1-src grade1200
+views: eco1 eco1-src grade1200 eco2
 	$(MAKE) released-views
 	$(G1200_MAKE) released-views
 endif
@@ -424,32 +426,36 @@ drc-windows: $(BUILD)/final/grasse_prs.def
 # The views and the input-hold check read sign-off's parasitics from its
 # folder: build/flow/signoff/NAME for the 1.0625 GHz layouts and
 # build/g1200/signoff/grasse_prs_1200 for the 1.2 GHz grade.
-# All three layouts: release 1.0.1, ECO 1 on it (release 1.1) and the 1.2 GHz
-# grade. Each whole run takes about 50 minutes, most of it in the gate-level
-# runs, so the three go side by side, four threads each.
-SIGNOFF_JOBS ?= 4
+# All four layouts: release 1.0.1, ECO 1 on it (release 1.1), the 1.2 GHz
+# grade (release 1.2) and ECO 2 on the grade (release 1.3). Each whole run
+# takes about an hour, most of it in the gate-level runs, so the four go side
+# by side, three threads each.
+SIGNOFF_JOBS ?= 3
 G1200_SIGNOFF = $(DESIGN_ROOT)/build/g1200/signoff
-signoff: finish eco1 eco1-src grade1200
+signoff: finish eco1 eco1-src grade1200 eco2
 	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF)
 	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs > $(BUILD)/signoff_grasse_prs.log 2>&1 & base=$$!; \
 	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs_eco1 > $(BUILD)/signoff_grasse_prs_eco1.log 2>&1 & eco=$$!; \
 	signoff run signoff/grasse_prs_1200.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200 > $(G1200_SIGNOFF)/grasse_prs_1200.log 2>&1 & grade=$$!; \
-	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	tail -3 $(BUILD)/signoff_grasse_prs.log $(BUILD)/signoff_grasse_prs_eco1.log $(G1200_SIGNOFF)/grasse_prs_1200.log; exit $$status
+	signoff run signoff/grasse_prs_1200_eco2.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200_eco2 > $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log 2>&1 & eco2=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$eco2 || status=1; \
+	tail -3 $(BUILD)/signoff_grasse_prs.log $(BUILD)/signoff_grasse_prs_eco1.log $(G1200_SIGNOFF)/grasse_prs_1200.log \
+	  $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log; exit $$status
 	$(MAKE) own-checks
 	$(MAKE) eco1-own-checks
 	$(G1200_MAKE) own-checks
+	$(MAKE) eco2-own-checks
 	$(MAKE) views
 
 # The release bars on both released layouts, release 1.1 (ECO 1) at
-# 1.0625 GHz and the 1.2 GHz grade, after make signoff
-release: eco1 eco1-src grade1200
+# 1.0625 GHz and release 1.3 (ECO 2 on the 1.2 GHz grade), after make signoff
+release: eco1 eco1-src grade1200 eco2
 	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_eco1 \
 	  > $(BUILD)/release_grasse_prs_eco1.log 2>&1 & eco=$$!; \
-	signoff run signoff/grasse_prs_1200.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_1200 \
-	  > $(BUILD)/release_grasse_prs_1200.log 2>&1 & grade=$$!; \
-	status=0; wait $$eco || status=1; wait $$grade || status=1; \
-	tail -3 $(BUILD)/release_grasse_prs_eco1.log $(BUILD)/release_grasse_prs_1200.log; exit $$status
+	signoff run signoff/grasse_prs_1200_eco2.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_1200_eco2 \
+	  > $(BUILD)/release_grasse_prs_1200_eco2.log 2>&1 & eco2=$$!; \
+	status=0; wait $$eco || status=1; wait $$eco2 || status=1; \
+	tail -3 $(BUILD)/release_grasse_prs_eco1.log $(BUILD)/release_grasse_prs_1200_eco2.log; exit $$status
 
 EARLY_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,signoff/grasse_prs.toml)
 early: place
@@ -573,5 +579,6 @@ power-sources: $(BUILD)/final/grasse_prs.def $(RELEASED_DIR)/grasse_prs.def grad
 
 ifeq ($(GRADE),)
 include eco/eco1.mk
+include eco/eco2.mk
 endif
 include flow/grade1200.mk

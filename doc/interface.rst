@@ -74,7 +74,7 @@ Register           Offset  Access  Domain  Contents
 INFO               0x000   RO      AXI     [7:0] NUM_ENTRIES, [11:8] contexts (8), [15:12] REVISION, [31:16] 0x5052
 CONTROL            0x004   RW      AXI     [1:0] NUMEROLOGY (mu)
 DOORBELL           0x008   RW      AXI     [16:0] slot number; a read returns the last one accepted
-STATUS             0x00C   RO      core    [0] EVAL_BUSY, [1] IFFT_BUSY, [15:8] CONTEXT_BUSY
+STATUS             0x00C   RO      core    [0] EVAL_BUSY, [1] IFFT_BUSY, [2] RESULT_FULL, [15:8] CONTEXT_BUSY
 IRQ_STATUS         0x010   RW1C    core    [0] EVAL_DONE, [1] DROP, [2] MISS, [3] RESULT, [4] ABANDON
 IRQ_ENABLE         0x014   RW      AXI     [4:0], one bit for each IRQ_STATUS bit
 MISS_COUNT         0x018   RO      core    [15:0] contexts closed as missed, saturating
@@ -106,8 +106,15 @@ writes need the core.
   queue, in revision 0 by every word and from revision 1 on only by a word
   with MISSED clear. A MISSED word then sets no ``RESULT``, and firmware
   learns of the miss from ``MISS``, which is set when the context closes.
-- ``INFO.REVISION``: 0 in releases 1.0 and 1.0.1, 1 from release 1.1 (ECO 1)
-  on. Firmware that serves both reads it once to tell how ``RESULT`` behaves.
+- ``STATUS``: the bits are levels of the core domain, sampled when the read
+  completes. ``RESULT_FULL`` (revision 2 on) is 1 while the result queue
+  holds four words, so that new occasions may be dropped because results are
+  not taken, and 0 otherwise. It is 0 after a core reset. Revisions 0 and 1
+  read 0 in bit 2.
+- ``INFO.REVISION``: 0 in releases 1.0 and 1.0.1, 1 in release 1.1 (ECO 1)
+  and in the 1.2 GHz layout of release 1.2, and 2 in release 1.3 (ECO 2 on
+  the 1.2 GHz layout). Firmware that serves several reads it once to tell how
+  ``RESULT`` behaves and whether ``RESULT_FULL`` exists.
 - ``TW_DATA2``: the write stores ``{TW_DATA2, TW_DATA1, TW_DATA0}`` in bits
   95:0 of twiddle word ``TW_INDEX`` (bits 127:96 are written as zero) and
   increments ``TW_INDEX`` modulo 256. In core reset it is refused with

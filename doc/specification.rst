@@ -305,6 +305,12 @@ While the queue is full the peak detector waits and the context stays
 closing, so no result is lost. New occasions are then dropped once all
 eight contexts are busy.
 
+From revision 2 on (``INFO.REVISION``), ``STATUS.RESULT_FULL`` is 1 while
+the queue holds four words and 0 otherwise, so that firmware can tell a
+drop under result backpressure from one caused by a collision. It is 0
+after a core reset, which empties the queue. Revisions 0 and 1 read 0 in
+that bit.
+
 Without contention, ``res_valid`` rises ``RESULT_DELAY`` cycles after the
 context's last accumulator write (given in ``doc/microarchitecture.rst``).
 

@@ -141,3 +141,143 @@ ports, pins, pin order, outline, clock tree and placement. The two removed
 cells are its only exception. Its goals are the edit list's: 4 cells added,
 2 removed, none resized or moved, and at most 24 nets rerouted (the 18 nets
 whose pins change, with room for neighbours that the router moves).
+
+ECO 2
+=====
+
+ECO 2 is the first metal-only change. It goes on the routed layout of the
+1.2 GHz grade (release 1.2) and makes release 1.3.
+
+- ``STATUS[2]`` is a new read-only field, RESULT_FULL. It is 1 while the
+  result queue holds four words and 0 otherwise, so that firmware can tell a
+  drop under result backpressure from a collision. It is a core-domain level
+  like the other bits of ``STATUS`` and is 0 after a core reset.
+- ``INFO.REVISION`` reads 2.
+
+The 1.0625 GHz layout of release 1.1 keeps revision 1, and its ``STATUS[2]``
+reads 0. The specification (Result word) and the interface (Registers) give
+the behaviour by revision.
+
+How it is built
+---------------
+
+``eco2.patch`` goes on top of the patched copy of ECO 1, into a copy of its
+own under ``build/eco2/src``. The frozen files, ``eco1.patch`` and the copy
+of ECO 1 stay as they are, so ``make grade1200`` still rebuilds the routed
+database of release 1.2 and ``signoff/grasse_prs_1200.toml`` still signs it
+off. In the RTL the result queue gains an output ``full`` (word 3 valid),
+which the top wires to the register file's new input ``result_full``.
+
+==========================  =================================================
+Stage (make target)         What it does
+==========================  =================================================
+``eco2-src``                copy, patch, cases, model checks
+``eco2-synth``              the patched RTL through the grade's synthesis
+                            script and settings, at 833 ps
+``eco2-edits``              the edit list (``derive_patch.py``), against the
+                            grade's routed netlist with its spares left out
+``eco2-spares``             each new gate onto a spare (``map_spares.py``)
+``eco2``                    the metal-only stage on the grade's routed
+                            database (``eco2.tcl``), then the flow's report
+                            and GDS steps, and the views of
+                            ``build/eco2/final``
+``eco2-own-checks``         scan shift, four-state reset check of the patched
+                            RTL, input hold, clock gating, spare check
+``eco2-timing``             setup at SS and hold at FF at the patched
+                            registers and through every used spare, on the
+                            grade's and the ECO's sign-off parasitics
+``eco2-spares-faults``      the spare check on two bad inputs
+==========================  =================================================
+
+Edit list
+---------
+
+The derivation is that of ECO 1 with two additions.
+
+- Random words miss a difference that needs many bits at once. For the
+  ``STATUS`` bit a read of address 0x00C in state R_DATA, with both resets
+  high and word 3 of the queue valid, takes 14 register bits. At 16,384 and
+  at 262,144 words none was met, and only bits 12 and 13 of the read data
+  were found. So every register whose D cone now reaches registers or inputs
+  that it did not reach before is put to z3 with its clock enable, and
+  z3's counterexample is written into the random words, where the register
+  then differs as it must.
+- Where one gate does not serve, ``new = OR(old, AND(x, y))`` is tried, with
+  y a register or input that only the new cone reaches and x a routed net,
+  proved by z3 as the one-gate patch is.
+
+The list of this ECO (``build/eco2/edits.txt``)::
+
+  register u_axil_regs.rdata_q[2]$_SDFFE_PP0P_
+  register u_axil_regs.rdata_q[12]$_SDFFE_PP0P_
+  register u_axil_regs.rdata_q[13]$_SDFFE_PP0P_
+  cells added 5, removed 0, pins moved 3
+  add eco2_0 AND2x2_ASAP7_75t_L (A=_043454_, B=eco2_net_0, Y=eco2_net_1)
+  add eco2_1 OR2x2_ASAP7_75t_L (A=_047637_, B=eco2_net_1, Y=eco2_net_2)
+  add eco2_2 XOR2x2_ASAP7_75t_L (A=_044943_, B=_043463_, Y=eco2_net_3)
+  add eco2_3 OR2x2_ASAP7_75t_L (A=_044955_, B=_043463_, Y=eco2_net_4)
+  add eco2_inv_0 INVx1_ASAP7_75t_L (A=_004234_, Y=eco2_net_0)
+  move u_axil_regs.rdata_q[2]$_SDFFE_PP0P_/D: _047637_ -> eco2_net_2
+  move u_axil_regs.rdata_q[12]$_SDFFE_PP0P_/D: _044943_ -> eco2_net_3
+  move u_axil_regs.rdata_q[13]$_SDFFE_PP0P_/D: _044955_ -> eco2_net_4
+
+``_043454_`` and ``_043463_`` are routed AND gates of the read path, over
+the read address, the read state and both resets: the terms of a ``STATUS``
+and of an ``INFO`` read in state R_DATA. RESULT_FULL is
+``u_result_queue.word_valid_q[3]``, the inverse of its ``QN``
+(``_004234_``), gated by the ``STATUS`` term and ORed onto the old D of
+bit 2. REVISION 2 clears bit 12 (XOR with the ``INFO`` select, whose term
+set it) and sets bit 13 (OR). No routed gate is left without a load, so
+none would be removed, and no flop is needed.
+
+Spares
+------
+
+``map_spares.py`` finds the spares in the grade's routed DEF: a spare is
+free while its output is open and each input is on its cluster's tie. Each
+new gate takes the free spare nearest to the drivers of the routed nets
+that it joins, so that those nets gain the least wire and the new net
+carries the distance. The spare must compute the gate's Liberty function,
+with inputs permuted, repeated or left on the tie, or else two spares of one
+cluster must. Here one spare of the same function served each gate.
+
+==========  ================  =======  =============================  ===================================
+Gate        Spare             Cluster  Function                       Distance to the drivers it joins
+==========  ================  =======  =============================  ===================================
+eco2_inv_0  spare_34_inv_0    34       INVx2, RESULT_FULL             10.2 um (``word_valid_q[3]``)
+eco2_0      spare_21_and2_0   21       AND2x2, RESULT_FULL            11.5 um (``_043454_``); 187.1 um
+                                                                      to ``spare_34_inv_0``
+eco2_1      spare_16_or2_0    16       OR2x2, STATUS bit 2            17.9 um (``_047637_``); 23.3 um
+                                                                      to ``spare_21_and2_0``
+eco2_2      spare_21_xor2_0   21       XOR2x1, REVISION bit 12        13.8 um, 7.9 um
+eco2_3      spare_21_or2_0    21       OR2x2, REVISION bit 13         4.3 um, 7.3 um
+==========  ================  =======  =============================  ===================================
+
+Distances are Manhattan, between the cells' origins in the routed DEF
+(``build/eco2/spares.txt``). The one long net, ``eco2_net_0``, runs from the
+inverter beside the result queue to the register file, and the inverter
+(an ``INVx2``) drives it.
+
+ECO stage
+---------
+
+``eco2.tcl`` runs on a copy of the grade's routed database:
+
+1. Creates the new nets. Each spare taken must still be free. Its
+   dont_touch, and that of its cluster's tie, is lifted for the edit and set
+   again. Its inputs move from the tie to the logic nets and its output
+   onto its new net, and the three D pins move.
+2. Checks that every cell keeps its master, place and orientation, and that
+   no touched net is left with one pin.
+3. Takes the wires off the nets whose pins changed, reroutes them
+   incrementally, and checks antennas. Fill is not redone.
+
+The flow's report and GDS steps then run on the result as the layout
+variant ``eco2``. ``signoff/grasse_prs_1200_eco2.toml`` signs it off. It
+includes the locked limits of ECO 2, which hold it to those of the grade.
+Its ``[frozen]`` table compares the layout with the grade's routed DEF and
+keeps ports, pins, pin order, outline, clock tree and base layers, with no
+exception. Its goals are the edit list's: no cell added, removed, resized
+or moved, and at most 20 nets rerouted (the 14 nets whose pins change, six
+routed, five new and three cluster ties, with room for neighbours that the
+router moves).

@@ -11,6 +11,7 @@ removed. The equivalence check of the patched layout decides in the end.
 import argparse
 import json
 import random
+import re
 import sys
 import time
 
@@ -77,6 +78,68 @@ def one_gate(sim_old, old_net, wanted, index, mask, added, new_nets, cones, log)
     return None
 
 
+def two_gates(sim_old, old_net, wanted, index, mask, added, new_nets, inverters, cones, log, new_signals):
+    """new = OR(old, AND(x, y)), y a register or input that the new cone reaches and the old one doesn't,
+    x a routed net, once proved. y may need an inverter."""
+    cones_new, new_net, cones_old = cones
+    old = sim_old.values[old_net]
+    if (wanted & ~old & mask) == 0 or (old & ~wanted & mask):
+        return None
+    for signal_net in new_signals:
+        for inverted in (False, True):
+            y = sim_old.values[signal_net] ^ (mask if inverted else 0)
+            care = y & ~old & mask
+            if (wanted ^ old) & ~care & mask:
+                continue
+            found = [(bin(value).count("1"), net) for value, nets in index.items() if value & care == wanted & care
+                     for net in nets if net != old_net]
+            for _, candidate in sorted(found)[:ONE_GATE_TRIES]:
+                query = Query()
+                target = query.term(cones_new, new_net)
+                kept = query.term(cones_old, old_net)
+                other = query.term(cones_old, candidate)
+                signal = query.term(cones_old, signal_net)
+                if inverted:
+                    signal = f"(not {signal})"
+                if not query.holds(f"(= {target} (or {kept} (and {other} {signal})))"):
+                    log.append(f"two gates refused: OR of {old_net} and AND of {candidate}, {signal_net}, not in the proof")
+                    continue
+                if inverted:
+                    name = f"{PREFIX}inv_{len(inverters)}"
+                    output = f"{PREFIX}net_{len(new_nets)}"
+                    new_nets[output] = name
+                    inverters[name] = {"cell": "INVx1_ASAP7_75t_L", "pins": {"A": signal_net, "Y": output},
+                                       "from": "two gates"}
+                    signal_net = output
+                name = f"{PREFIX}{len(added)}"
+                term = f"{PREFIX}net_{len(new_nets)}"
+                new_nets[term] = name
+                added[name] = {"cell": "AND2x2_ASAP7_75t_L", "pins": {"A": candidate, "B": signal_net, "Y": term},
+                               "from": "two gates"}
+                name = f"{PREFIX}{len(added)}"
+                output = f"{PREFIX}net_{len(new_nets)}"
+                new_nets[output] = name
+                added[name] = {"cell": "OR2x2_ASAP7_75t_L", "pins": {"A": old_net, "B": term, "Y": output},
+                               "from": "two gates"}
+                return output
+    return None
+
+
+def new_signal_nets(new, old, sim_new, sim_old, new_d, old_d):
+    """Routed nets of the registers and inputs that the new D cone reaches and the old one doesn't."""
+    reached = support(new, sim_new.drivers, new_d, {}) - support(old, sim_old.drivers, old_d, {})
+    nets = []
+    for item in sorted(reached, key=str):
+        if isinstance(item, tuple):
+            nets.append(item[1])
+            continue
+        instance = old.instances.get(item)
+        if instance is None:
+            continue
+        nets += [instance.pins[pin] for pin in instance.cell.outputs if instance.pins.get(pin)]
+    return nets
+
+
 def loads_of(netlist):
     loads = {}
     for instance in netlist.instances.values():
@@ -96,6 +159,122 @@ def same_function(cones_new, net, cones_old, other, inverted=False):
     right = query.term(cones_old, other)
     return query.holds(f"(= {left} (not {right}))" if inverted else f"(= {left} {right})")
 
+
+def support(netlist, drivers, net, memo):
+    """Registers, macros and inputs in the fan-in cone of a net, by name."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = drivers.get(current)
+        if driver is None:
+            base = current.split("[")[0]
+            memo[current] = frozenset() if base in HELD or current.startswith("1'b") else frozenset([("in", current)])
+            stack.pop()
+            continue
+        instance, pin = driver
+        if instance.cell.kind in ("flop", "scan_flop", "latch", "macro", "gate"):
+            memo[current] = frozenset([instance.name])
+            stack.pop()
+            continue
+        inputs = [instance.pins.get(name) for name in instance.cell.inputs if instance.pins.get(name)]
+        missing = [name for name in inputs if name not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        stack.pop()
+        memo[current] = frozenset().union(*(memo[name] for name in inputs))
+    return memo[net]
+
+
+def clock_enable_nets(drivers, instance):
+    """ENA and SE nets of the clock gates between a register's clock pin and the root."""
+    nets = []
+    net = instance.pins.get("CLK")
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None:
+            break
+        source, _ = driver
+        if source.cell.kind == "gate":
+            nets += [source.pins[pin] for pin in ("ENA", "SE") if source.pins.get(pin)]
+            net = source.pins.get("CLK")
+        elif len(source.cell.inputs) == 1:
+            net = source.pins.get(source.cell.inputs[0])
+        else:
+            break
+    return nets
+
+
+def next_state_term(query, cones, drivers, instance):
+    pins = instance.pins
+    data = query.term(cones, pins["D"])
+    if instance.cell.kind == "scan_flop":
+        data = f"(ite {query.term(cones, pins['SE'])} {query.term(cones, pins['SI'])} {data})"
+    enables = [query.term(cones, net) for net in clock_enable_nets(drivers, instance)]
+    if not enables:
+        return data
+    enable = enables[0] if len(enables) == 1 else f"(or {' '.join(enables)})"
+    return f"(ite {enable} {data} {query.shared(('reg', instance.name))})"
+
+
+def counterexample(query, formula, z3="z3", timeout=120):
+    """Values of the shared variables where the formula is false; None once z3 proves it."""
+    import subprocess
+    text = "\n".join([f"(declare-const {name} Bool)" for name in query.names.values()] + query.lines)
+    text += f"\n(assert (not {formula}))\n(check-sat)\n(get-model)\n"
+    result = subprocess.run([z3, "-in", f"-T:{timeout}"], input=text, capture_output=True, text=True)
+    verdict = result.stdout.split("\n", 1)[0].strip()
+    if verdict == "unsat":
+        return None
+    if verdict != "sat":
+        raise SystemExit(f"z3 gave no answer ({verdict or result.stderr.strip()})")
+    keys = {name: key for key, name in query.names.items()}
+    values = {}
+    for name, value in re.findall(r"\(define-fun (v\d+) \(\) Bool\s+(true|false)\)", result.stdout):
+        values[keys[name]] = value == "true"
+    return values
+
+
+def rare_differences(new, old, sim_new, sim_old, differ):
+    """Registers whose D cone reaches other registers or inputs than before, with z3's counterexample where
+    their next state differs.
+
+    Random words miss a difference that needs many bits at once, such as a
+    decoded address with a state and two resets."""
+    cones_new = Cones(new, sim_new.drivers, "n", HELD)
+    cones_old = Cones(old, sim_old.drivers, "o", HELD)
+    memo_new, memo_old = {}, {}
+    found = []
+    known = {name for _, name in differ}
+    for name, instance in new.instances.items():
+        if instance.cell.kind not in ("flop", "scan_flop") or name in known:
+            continue
+        partner = old.instances[name]
+        if support(new, sim_new.drivers, instance.pins["D"], memo_new) == \
+                support(old, sim_old.drivers, partner.pins["D"], memo_old):
+            continue
+        query = Query()
+        left = next_state_term(query, cones_new, sim_new.drivers, instance)
+        right = next_state_term(query, cones_old, sim_old.drivers, partner)
+        values = counterexample(query, f"(= {left} {right})")
+        if values is not None:
+            found.append((name, values))
+    return found
+
+
+def add_patterns(seeds, width, examples, lanes=8):
+    """Writes each counterexample into lanes of its own at the top of every free word."""
+    for number, (_, values) in enumerate(examples):
+        low = width - (number + 1) * lanes
+        if low < width // 2:
+            raise SystemExit("too many counterexamples for the words")
+        field = ((1 << lanes) - 1) << low
+        for key, value in values.items():
+            if key in seeds:
+                seeds[key] = (seeds[key] & ~field) | (field if value else 0)
 
 def derive(new, old, sim_new, sim_old, registers, log):
     index = net_index(old, sim_old)
@@ -164,6 +343,10 @@ def derive(new, old, sim_new, sim_old, registers, log):
         source = one_gate(sim_old, net, sim_new.values[instance.pins["D"]], index, mask, added, new_nets,
                           (cones_new, instance.pins["D"], cones_old), log)
         if source is None:
+            signals = new_signal_nets(new, old, sim_new, sim_old, instance.pins["D"], net)
+            source = two_gates(sim_old, net, sim_new.values[instance.pins["D"]], index, mask, added, new_nets,
+                               inverters, (cones_new, instance.pins["D"], cones_old), log, signals)
+        if source is None:
             source = map_net(instance.pins["D"])
         reconnect.append({"instance": pin_owner.name, "pin": pin_name, "from": net, "to": source, "register": register})
 
@@ -217,6 +400,7 @@ def write_tcl(edits, path):
 
 
 def main():
+    global PREFIX
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--old", required=True, help="netlist of the routed start database")
@@ -225,13 +409,21 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="edit list (JSON)")
     parser.add_argument("--tcl", help="the same list as Tcl data, for the layout's ECO stage")
+    parser.add_argument("--prefix", default=PREFIX, help="names of the new cells and nets")
+    parser.add_argument("--spares", help="name prefix of the routed netlist's spare cells, which take no part")
     args = parser.parse_args()
+    PREFIX = args.prefix
 
     random.seed(args.seed)
     start = time.time()
     cells = read_liberty(args.lib)
     new = Netlist(args.new, cells)
     old = Netlist(args.old, cells)
+    if args.spares:
+        spares = [name for name in old.instances if name.startswith(args.spares)]
+        for name in spares:
+            del old.instances[name]
+        print(f"derive: {len(spares)} spare cells of the routed netlist left out")
     seeds = {}
     sim_new = Simulator(new, args.words, seeds, HELD)
     sim_old = Simulator(old, args.words, seeds, HELD)
@@ -242,6 +434,19 @@ def main():
         for kind, name in unpaired:
             print(f"no partner: {kind} {name}")
         return 1
+    examples = rare_differences(new, old, sim_new, sim_old, differ)
+    if examples:
+        for name, _ in examples:
+            print(f"derive: {name} differs where the random words did not reach; z3's counterexample added")
+        add_patterns(seeds, args.words, examples)
+        sim_new = Simulator(new, args.words, seeds, HELD)
+        sim_old = Simulator(old, args.words, seeds, HELD)
+        sim_new.run()
+        sim_old.run()
+        differ, unpaired = compare_points(new, old, sim_new, sim_old)
+        missed = {name for name, _ in examples} - {name for _, name in differ}
+        if missed:
+            raise SystemExit(f"counterexamples not seen in simulation: {' '.join(sorted(missed))}")
     other = [(kind, name) for kind, name in differ if kind != "register"]
     if other:
         for kind, name in other:

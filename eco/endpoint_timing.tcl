@@ -23,3 +23,23 @@ puts $out "$::env(TIMING_CORNER) $delay worst [format %.1f [sta::time_sta_ui [st
 close $out
 report_checks -path_delay $delay -to [lmap name $::env(TIMING_ENDPOINTS) {get_pins [string map {[ \\[ ] \\]} $name]/D}] \
   -fields {fanout cap slew} -digits 1 >> $::env(TIMING_REPORT)
+
+# PATHS THROUGH NEW CELLS
+# The worst path through each pin named in TIMING_THROUGH, where the ECO added logic
+if {[info exists ::env(TIMING_THROUGH)]} {
+  set out [open $::env(TIMING_REPORT).through w]
+  foreach name $::env(TIMING_THROUGH) {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "no pin $name"
+    }
+    set path [find_timing_paths -through $pin -path_delay $delay]
+    if {$path eq ""} {
+      error "no timed path through $name"
+    }
+    puts $out "$::env(TIMING_CORNER) $delay $name [format %.1f [get_property $path slack]] from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+  }
+  close $out
+  report_checks -path_delay $delay -through [lmap name $::env(TIMING_THROUGH) {get_pins [string map {[ \\[ ] \\]} $name]}] \
+    -fields {fanout cap slew} -digits 1 > $::env(TIMING_REPORT).paths
+}

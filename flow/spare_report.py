@@ -6,10 +6,14 @@ Each cluster's cells are named spare_NN_KIND_K and its tie spare_NN_tie
 placed cells, their count and the unit that the hook's report (spares.txt)
 gives it, then the totals by cell kind. It fails if a cluster is not whole,
 if a spare cell is not placed, or if a gate input is not on the cluster's tie.
+With --used (the mapping of a metal-only ECO), the spares that the ECO took are
+listed apart, by name and function, and each must be wired exactly as the
+mapping says; every other spare must still be tied, with its output open.
 
-Usage: spare_report.py DEF SPARES_TXT [--rst]
+Usage: spare_report.py DEF SPARES_TXT [--rst] [--used MAPPING_JSON]
 """
 import argparse
+import json
 import re
 import sys
 from collections import Counter, defaultdict
@@ -24,7 +28,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("spares_txt")
     parser.add_argument("--rst", action="store_true", help="print the cluster table as reStructuredText")
+    parser.add_argument("--used", help="spares taken by an ECO (the JSON of eco/map_spares.py)")
     args = parser.parse_args()
+
+    used = {}
+    if args.used:
+        for item in json.load(open(args.used))["spares"]:
+            for spare in item["spares"]:
+                used[spare["instance"]] = (item["gate"], item["cell"], spare["master"], spare["pins"])
 
     units = {}
     expected = None
@@ -77,8 +88,9 @@ def main():
     if not dbu or not clusters:
         sys.exit(f"spare_report: no spare cells in {args.def_file}")
 
-    # Every input of a spare gate is on its own cluster's tie net
+    # Every input of a spare gate is on its own cluster's tie net, unless an ECO took the spare
     faults = []
+    seen = set()
     for net, pins in net_pins.items():
         spares = [(inst, pin) for inst, pin in pins if inst.startswith("spare_")]
         if not spares:
@@ -89,10 +101,21 @@ def main():
                 faults.append(f"tie net {net} reaches another cluster")
             if any(inst not in (p[0] for p in spares) for inst, _ in pins):
                 faults.append(f"tie net {net} reaches a cell that is not a spare")
-        else:
-            for inst, pin in spares:
-                if not (pin == "CLK" and masters.get(inst, "").startswith("DFF")):
-                    faults.append(f"{inst}/{pin} is on {net}, not on its tie")
+        for inst, pin in spares:
+            if inst in used:
+                wanted = used[inst][3].get(pin)
+                if wanted != net:
+                    faults.append(f"used spare {inst}/{pin} is on {net}, the ECO's mapping gives {wanted}")
+                seen.add((inst, pin))
+            elif not (net.startswith("spare_") and net.endswith("_lo")) \
+                    and not (pin == "CLK" and masters.get(inst, "").startswith("DFF")):
+                faults.append(f"{inst}/{pin} is on {net}, not on its tie")
+    for inst, (_gate, _cell, master, pins) in used.items():
+        if masters.get(inst) != master:
+            faults.append(f"used spare {inst} is {masters.get(inst, 'not in the DEF')}, the mapping gives {master}")
+        for pin in pins:
+            if (inst, pin) not in seen:
+                faults.append(f"used spare {inst}/{pin} is on no net, the mapping gives {pins[pin]}")
     for name, cells in clusters.items():
         if expected is not None and len(cells) != expected:
             faults.append(f"{name} has {len(cells)} cells, the hook made {expected}")
@@ -121,10 +144,23 @@ def main():
     total = sum(kinds.values())
     print(f"spare cells: {total} in {len(clusters)} clusters: "
           + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    if args.used:
+        print(f"used by the ECO: {len(used)}")
+        for inst in sorted(used):
+            gate, cell, master, pins = used[inst]
+            wiring = ", ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
+            print(f"  {inst} {master} as {gate} ({cell}): {wiring}")
+        left = Counter(re.sub(r"_\d+$", "", name.split("_", 2)[2]) for cells in clusters.values()
+                       for name, _, _, _ in cells if name not in used)
+        print(f"left: {sum(left.values())}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(left.items())))
     if faults:
         for fault in faults:
             print(f"spare_report: FAIL {fault}")
         return 1
+    if args.used:
+        print(f"spare_report: PASS, every cluster whole and placed, {len(used)} used spares wired as mapped, "
+              "every other gate input on its cluster's tie")
+        return 0
     print("spare_report: PASS, every cluster whole and placed, every gate input on its cluster's tie")
     return 0
 
