@@ -161,6 +161,17 @@ Findings
        ``INFO[15:12]`` is REVISION, 1 from this ECO on.
      - Bench of the patched copy: ``irq_counters`` reads ``IRQ_STATUS``
        after MISSED and normal words, and INFO in full.
+   * - ECO2-1
+     - minor
+     - Under result backpressure the queue fills, contexts stay closing and
+       new occasions are dropped once all eight are busy. Firmware sees
+       ``DROP`` and cannot tell it from a collision.
+     - ECO 2 (release 1.3, the 1.2 GHz layout): ``STATUS[2]`` is
+       RESULT_FULL, 1 while the queue holds four words; ``INFO.REVISION``
+       reads 2.
+     - Bench of the ECO's copy: ``core_reset`` reads ``STATUS`` with four
+       words held, after one leaves, in and after a core reset, and INFO in
+       full.
 
 Status
 ------
@@ -192,3 +203,8 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
 - ECO1-1: closed by ``irq_counters`` on the patched copy (sign-off's bench
   check, run ``eco1_bench``): ``IRQ_STATUS`` reads 0x05 after each MISSED
   word and 0x09 after each normal one, and INFO reads 0x50521818.
+- ECO2-1: closed by ``core_reset`` on the ECO's copy (sign-off's bench
+  check, run ``eco2_bench``): ``STATUS`` reads 0x00007004 with four words
+  held and 0x00007000 after one has left, SLVERR in the core reset and
+  0x00000000 with OKAY in the first cycle after it, and INFO reads
+  0x50522818.

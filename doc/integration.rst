@@ -3,8 +3,26 @@ grasse_prs integration notes
 
 These notes are for the team that places grasse_prs in the modem, and
 describe release 1.0 (run r7, signed off) and, in a section of their own,
-the 1.2 GHz grade of release 1.2. The ports and registers are in
+the 1.2 GHz grade of releases 1.2 and 1.3. The ports and registers are in
 ``doc/interface.rst``.
+
+Layouts and revisions
+---------------------
+
+Firmware tells the layouts apart by ``INFO.REVISION`` (bits 15:12).
+
+=======  ======================================  ==========  ========  ====================
+Release  Layout                                  Core clock  REVISION  ``STATUS[2]``
+=======  ======================================  ==========  ========  ====================
+1.0.1    run r7                                  941 ps      0         0
+1.1      ECO 1 on run r7 (released)              941 ps      1         0
+1.2      the 1.2 GHz grade, run a1               833 ps      1         0
+1.3      ECO 2 on the 1.2 GHz grade (released)   833 ps      2         RESULT_FULL
+=======  ======================================  ==========  ========  ====================
+
+The two released layouts are release 1.1 at 1.0625 GHz and release 1.3 at
+1.2 GHz. Both have the die, ports, pin positions and pin order of release
+1.1, so one footprint serves either.
 
 Clock and enable
 ----------------
@@ -80,10 +98,12 @@ level, whatever drives it.
 Firmware sequence
 -----------------
 
-1. Read ``INFO``. ``REVISION`` (bits 15:12) is 0 in releases 1.0 and 1.0.1
-   and 1 from release 1.1 on. In revision 1 a MISSED result word sets no
-   ``IRQ_STATUS.RESULT``, so a handler that serves both takes missed
-   occasions from ``IRQ_STATUS.MISS`` and ``MISS_COUNT`` (grasse_prs
+1. Read ``INFO``. ``REVISION`` (bits 15:12) gives the layout (table above).
+   From revision 1 on a MISSED result word sets no ``IRQ_STATUS.RESULT``,
+   so a handler that serves every revision takes missed occasions from
+   ``IRQ_STATUS.MISS`` and ``MISS_COUNT``. From revision 2 on
+   ``STATUS.RESULT_FULL`` shows that the result queue is full, so that a
+   ``DROP`` seen with it set comes from result backpressure (grasse_prs
    interface, Registers).
 2. Write ``CONTROL.NUMEROLOGY``.
 3. Load the 256 twiddle words: ``TW_INDEX = 0``, then ``TW_DATA0``,

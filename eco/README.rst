@@ -281,3 +281,88 @@ exception. Its goals are the edit list's: no cell added, removed, resized
 or moved, and at most 20 nets rerouted (the 14 nets whose pins change, six
 routed, five new and three cluster ties, with room for neighbours that the
 router moves).
+
+Bench
+-----
+
+The patched generator expects revision 2 throughout, so the INFO check of
+``irq_counters`` now reads 0x50522818. The other case files are unchanged
+apart from ``core_reset``.
+
+The model can now hold the result port. While it is held, words wait in a
+queue of four, and ``STATUS.RESULT_FULL`` is set while all four wait. A
+context that closes with the queue full stays closing until a word leaves.
+A core reset clears the queue, and its words are dropped from the expected
+results, because they never reach the port. The model's own checks gained
+``result_queue_full``, and ``registers`` expects REVISION 2.
+
+The bench has one more ``res_ready`` mode, high until a given number of
+words has been received, so the script can take exactly one word. It also
+has one more opcode, a named read that ends a held core reset itself. The
+read data are registered 5 cycles after ``arvalid`` rises, and
+``core_rst_n_q`` follows ``rst_n`` at the next edge, so the script places the
+rise of ``rst_n`` against the read. The bench takes the edge that registered
+the data from ``rvalid`` and fails when it is not the one expected.
+
+We added seven named checks to ``core_reset``, after its last traffic. Seven
+short occasions of one slot are opened with ``res_ready`` low. The
+generator writes out each expected value and asserts that the model agrees.
+
+- INFO reads 0x50522818 in full (REVISION 2, 8 contexts, 24 entries).
+- With four words waiting, ``STATUS`` reads 0x00007004 (RESULT_FULL 1).
+- After one word has left, ``STATUS`` reads 0x00007000 (RESULT_FULL 0).
+- With the queue full again, a context waiting for space and two beats of a
+  symbol in the intake, ``STATUS`` reads 0x6004 under the mask 0xFF04. The
+  busy bits of the evaluation and the IFFT are left out here, because the
+  part-sent symbol is still in the intake.
+- In the core reset that follows, ``STATUS`` answers SLVERR.
+- A read whose data are registered at the end of the first cycle with the
+  core out of reset answers OKAY with 0x00000000.
+- As control, a read registered at the edge that ends the reset answers
+  SLVERR.
+
+"First cycle" is meant at the core clock. ``rst_n`` rises in an even cycle,
+the core leaves reset at the next edge, and the read data are registered at
+the AXI edge one cycle later. That is the earliest AXI edge that can see the
+core out of reset. The four words lost in the reset are never seen at the
+port, and any of them would fail the run as an unexpected result.
+
+In the run ``eco2_bench`` (sign-off's bench, coverage and mutant checks on
+the ECO's copy) every run passed. ``core_reset`` now takes 83,321 cycles
+(72,573 before), and the 12 runs took 17.5 s together, against the 40 s
+allowed.
+
+The checks were seen to fail on scratch copies of the RTL that were never
+kept (every other run passed on each).
+
+====================================  ======================================
+Fault                                 What the checks read
+====================================  ======================================
+RESULT_FULL stuck at 0                0x00007000 with four words waiting,
+                                      0x6000 before the reset
+RESULT_FULL from word 2 (three        0x00007004 after one word left
+words)
+REVISION 1                            INFO 0x50521818 in ``core_reset`` and
+                                      ``irq_counters``
+core kept in reset one cycle longer   SLVERR in the first cycle after the
+                                      reset
+reset status from ``rst_n`` itself    OKAY at the edge that ends the reset
+====================================  ======================================
+
+In the model each new fault fails its own check: REVISION 1 fails
+``registers``, and RESULT_FULL never set, RESULT_FULL at three words, a queue
+without a limit, a core reset that keeps the queue, and a waiting context
+that never pushes each fail ``result_queue_full``. The model's mutant run
+kills all 60 of its mutants.
+
+In the same run coverage reached all 1,246 lines and 582 of 584 branches. The bench caught 29 of 30 mutants and
+20 of 20 in control logic. The survivor is the one of release 1.1: word 1 of
+the result queue counted as held in ``queue_space``. That lowers the count
+only while the queue holds one word or none, to 3 or 2, and the scheduler
+compares it with 0 or 1 alone, so no port shows it and no test can catch
+it. RESULT_FULL is taken from word 3 and does not pass through the count.
+The count with two words held is still not checked.
+
+The frozen bench passes on the frozen RTL, and the bench of release 1.1 on
+its copy, in the whole runs of those releases (``rel13_101_whole`` and
+``rel13_eco1_whole``).
