@@ -27,6 +27,20 @@ grasse_prs_1200,setup_slack_ns,0.055884
 grasse_prs_1200,synth_cells,48099
 grasse_prs_1200,timed_endpoints,43474
 grasse_prs_1200,wire_length_um,497956
+grasse_prs_1200_eco2,bench_latency_cycles,1587
+grasse_prs_1200_eco2,bench_symbol_cycles,1316
+grasse_prs_1200_eco2,cell_area_um2,8389.32
+grasse_prs_1200_eco2,core_area_um2,23720.5
+grasse_prs_1200_eco2,die_area_um2,26539
+grasse_prs_1200_eco2,excepted_endpoints,0
+grasse_prs_1200_eco2,exceptions,4
+grasse_prs_1200_eco2,hold_slack_ns,0.009048
+grasse_prs_1200_eco2,period_ns,0.833
+grasse_prs_1200_eco2,power_mw,86.5437
+grasse_prs_1200_eco2,setup_slack_ns,0.055904
+grasse_prs_1200_eco2,synth_cells,48200
+grasse_prs_1200_eco2,timed_endpoints,43474
+grasse_prs_1200_eco2,wire_length_um,498267
 grasse_prs_eco1,bench_latency_cycles,1587
 grasse_prs_eco1,bench_symbol_cycles,1316
 grasse_prs_eco1,cell_area_um2,8312.19
