@@ -333,6 +333,38 @@ spare_34  191.5 to 194.7  18.4 to 18.9    u_passthrough     15
 spare_35  183.9 to 186.6  34.6 to 35.9    u_result_queue    15
 ========  ==============  ==============  ================  =====
 
+Release 1.3 (ECO 2)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the released layout of the 1.2 GHz grade. It is the layout
+of release 1.2 with five spare cells rewired by a metal-only ECO
+(``runs/eco2.rst``): ``STATUS.RESULT_FULL`` is new and ``INFO.REVISION``
+reads 2. Every cell keeps its place, so the die, pins, clock tree, power
+grid and fill are those of release 1.2 (sign-off's ``frozen`` check with
+base layers kept). Sign-off figures of run ``eco2_whole``: setup +55.9 ps
+at SS, hold +9.0 ps at FF, port-register skew 9.6 ps, 86.54 mW at TT and
+1.92% of static drop, as for release 1.2. Input hold holds with either
+driver, worst +13.5 ps at FF (``make eco2-own-checks``).
+
+The ECO took these spares:
+
+================  =======  ==============================
+Spare             Cluster  Serves
+================  =======  ==============================
+spare_34_inv_0    34       RESULT_FULL, inverter
+spare_21_and2_0   21       RESULT_FULL, AND with the read
+spare_16_or2_0    16       ``STATUS`` bit 2 of read data
+spare_21_xor2_0   21       ``INFO`` bit 12 of read data
+spare_21_or2_0    21       ``INFO`` bit 13 of read data
+================  =======  ==============================
+
+535 spares are left, all tied and with open outputs (``make
+eco2-spares-check``): 71 ``INVx2``, 36 ``BUFx4``, 72 ``NAND2x1``, 72
+``NOR2x1``, 35 ``AND2x2``, 34 ``OR2x2``, 36 ``AOI21x1``, 36 ``OAI21x1``,
+36 ``NAND3x1``, 35 ``XOR2x1``, 36 ``DFFHQNx1`` and the 36 ties. Every
+cluster keeps its other cells. Cluster 21 has no ``AND2x2``, ``OR2x2`` or
+``XOR2x1`` left, cluster 16 no ``OR2x2``, and cluster 34 one ``INVx2``.
+
 Hand-off views
 --------------
 
