@@ -1,6 +1,25 @@
 Release records
 ===============
 
+Release 1.3
+-----------
+
+Release 1.3 is ECO 2 on the layout of the 1.2 GHz grade, signed off with
+``signoff/grasse_prs_1200_eco2.toml``. Its record is ``runs/eco2.rst``. Each
+run read the routed DEF that ``make`` rebuilds, and a clean clone of
+``22ceea4`` rebuilt all four byte for byte. The last lines of each run::
+
+  rel13_101_whole     SIGNOFF PASS grasse_prs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  rel13_eco1_whole    SIGNOFF PASS grasse_prs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  rel13_g1200_whole   SIGNOFF PASS grasse_prs_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  eco2_whole          SIGNOFF PASS grasse_prs_1200_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  rel13_eco1_release  SIGNOFF PASS grasse_prs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  eco2_release        SIGNOFF PASS grasse_prs_1200_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The whole run of ECO 2 had ``--record`` and wrote its figures to
+``runs/signoff.csv``, so its own ``record`` check had nothing to compare
+(N/A); the release run compares against them.
+
 Release 1.2
 -----------
 
