@@ -31,7 +31,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Enables of wide register groups become clock gates. Instantiated gates stay as they are.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
+# SYNTH_GATE_MIN_BITS sets the smallest group; the released layouts use 8.
+set gate_min_bits 8
+if {[info exists ::env(SYNTH_GATE_MIN_BITS)] && $::env(SYNTH_GATE_MIN_BITS) ne ""} {
+  set gate_min_bits $::env(SYNTH_GATE_MIN_BITS)
+}
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits $gate_min_bits
 
 # DESIGN
 read_rtl -top $::env(DESIGN_TOP) -parameter NUM_ENTRIES=$::env(NUM_ENTRIES) {*}$::env(SYNTH_RTL_FILES)
