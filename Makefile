@@ -15,6 +15,18 @@ FLOW_CONFIG := flow/config_1200.mk
 GRADE_PLACE_HOOKS := flow/hooks/post_global_place_1200.tcl flow/hooks/spares.tcl
 SIGNOFF_NAME  := grasse_prs_1200
 XCHECK_DESIGN := build/eco1/src/design.json
+else ifeq ($(GRADE),lp)
+LP_BUILD    ?= build/lp
+BUILD       := $(DESIGN_ROOT)/$(LP_BUILD)
+DESIGN_JSON := build/lp/src/design.json
+FUNC_SDC    := constraints/func.sdc
+FLOW_CONFIG := flow/config_lp.mk
+GRADE_PLACE_HOOKS := flow/hooks/post_global_place_lp.tcl flow/hooks/spares.tcl
+GRADE_CTS_HOOKS   := flow/hooks/pre_cts_lp.tcl flow/hooks/post_cts_lp.tcl
+SIGNOFF_NAME  := grasse_prs_lp
+# Clock gates from four bits up: below the break-even of runs/lp.rst
+SYNTH_GATE_MIN_BITS := 4
+XCHECK_DESIGN := build/lp/src/design.json
 else
 BUILD       := $(DESIGN_ROOT)/build/flow
 DESIGN_JSON := design.json
@@ -103,11 +115,11 @@ all: finish views
 SYNTH_SDC_FILE ?= $(FUNC_SDC)
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC_FILE)
 $(STAMPS)/synth.sum: FORCE
-	$(call checksum,$@,$(SYNTH_INPUTS),$(NUM_ENTRIES) $(SYNTH_SETUP_MARGIN) $(SLOW_CELLS) $(SRAM_LIBS) $(SYNTH_EXE))
+	$(call checksum,$@,$(SYNTH_INPUTS),$(NUM_ENTRIES) $(SYNTH_SETUP_MARGIN) $(SLOW_CELLS) $(SRAM_LIBS) $(SYNTH_EXE)$(if $(SYNTH_GATE_MIN_BITS), $(SYNTH_GATE_MIN_BITS)))
 
 $(BUILD)/synth/grasse_prs.v: $(STAMPS)/synth.sum
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
-	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' \
+	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS='$(SLOW_CELLS)' SYNTH_MACRO_LIBS='$(SRAM_LIBS)' SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) \
 	  DESIGN_TOP=grasse_prs NUM_ENTRIES=$(NUM_ENTRIES) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_SDC=$(SYNTH_SDC_FILE) \
 	  SYNTH_RTL_FILES='$(RTL_FILES)' $(call synth_command,$(BUILD)/synth) \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
@@ -143,7 +155,7 @@ $(BUILD)/place/grasse_prs.def: $(STAMPS)/place.sum
 place: $(BUILD)/place/grasse_prs.def
 
 # CLOCK TREE
-CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG_FILES) flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl $(FUNC_SDC)
+CTS_INPUTS = $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG_FILES) flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl $(FUNC_SDC) $(GRADE_CTS_HOOKS)
 $(STAMPS)/cts.sum: $(BUILD)/place/grasse_prs.def FORCE
 	$(call checksum,$@,$(CTS_INPUTS),$(LAYOUT_DONT_USE))
 
@@ -582,3 +594,4 @@ include eco/eco1.mk
 include eco/eco2.mk
 endif
 include flow/grade1200.mk
+include flow/lp.mk

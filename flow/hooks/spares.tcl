@@ -91,6 +91,40 @@ proc spares::make {} {
     error "spares: [llength $ranked] bins with cells for $clusters clusters"
   }
 
+  # UNIT CLUSTERS
+  # A unit named in ::spares_unit_clusters gets a cluster at the centroid of
+  # its own registers, in place of the last ranked bin, when no ranked bin
+  # holds most of them.
+  set unit_centres [dict create]
+  if {[info exists ::spares_unit_clusters]} {
+    foreach wanted $::spares_unit_clusters {
+      set sx 0.0
+      set sy 0.0
+      set n 0
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [spares::unit_of [$inst getName]] ne $wanted} {
+          continue
+        }
+        lassign [fp::inst_box $inst] ix0 iy0 ix1 iy1
+        set sx [expr {$sx + ($ix0 + $ix1) / 2.0}]
+        set sy [expr {$sy + ($iy0 + $iy1) / 2.0}]
+        incr n
+      }
+      if {$n == 0} {
+        error "spares: no registers of $wanted"
+      }
+      set cx [expr {$sx / $n}]
+      set cy [expr {$sy / $n}]
+      set col [expr {min($columns - 1, max(0, int(($cx - $x0) / $bin_w)))}]
+      set row [expr {min($rows - 1, max(0, int(($cy - $y0) / $bin_h)))}]
+      set key "$col,$row"
+      if {[lsearch -index 0 $ranked $key] < 0} {
+        set ranked [lreplace $ranked end end [list $key 0]]
+      }
+      dict set unit_centres $key [list $cx $cy $wanted]
+    }
+  }
+
   set tie [$db findMaster $tie_master]
   if {$tie eq "NULL"} {
     error "spares: no master $tie_master"
@@ -114,6 +148,9 @@ proc spares::make {} {
         set best $count
         set unit $name
       }
+    }
+    if {[dict exists $unit_centres $key]} {
+      lassign [dict get $unit_centres $key] cx cy unit
     }
     set prefix [format "spare_%02d" $index]
     set tie_inst [odb::dbInst_create $block $tie ${prefix}_tie]
