@@ -21,3 +21,7 @@ equiv_command = bash $(TOOLS_DIR)/eqcheck/run.sh $(1) $(2)
 # FOUR-STATE RESET CHECK
 # $(1): work folder, $(2): design.json of the RTL, from the project's root
 xcheck_command = sh $(TOOLS_DIR)/poppy/xcheck.sh --out $(1) $(if $(2),--design $(2))
+
+# WINDOW SIMULATION FOR THE IDLE POWER
+# --work DIR --files LIST.f [--main HARNESS.cpp] [--trace] [--threads N] [+plusargs]
+IDLE_SIM = bash $(TOOLS_DIR)/poppy/idle_sim.sh
