@@ -273,16 +273,21 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_LIBS_SS  = $(SLOW_CELLS) $(SRAM_LIBS)
 VIEWS_LIBS_TT  = $(subst _SS_,_TT_,$(SLOW_CELLS)) $(SRAM_LIBS)
 VIEWS_LIBS_FF  = $(FAST_CELLS) $(SRAM_LIBS)
-# The views are of the released layout, that of ECO 1 (release 1.1). The own
-# checks take FINAL_DIR, FINAL_RESULTS, CHECKS_DIR and SIGNOFF_NAME of the
-# layout that they judge, by default the 1.0.1 one.
-# With GRADE=1200 they are those of the grade's own layout.
-# The released layout of the 1.2 GHz grade is ECO 2 on the grade (release 1.3).
+# The views are of the released layouts: the low-power layout (release 1.4)
+# at 1.0625 GHz and ECO 2 on the 1.2 GHz grade (release 1.3). The own checks
+# take FINAL_DIR, FINAL_RESULTS, CHECKS_DIR and SIGNOFF_NAME of the layout
+# that they judge, by default the 1.0.1 one, and with GRADE=1200 or lp those
+# of that layout.
 ifeq ($(GRADE),1200)
 RELEASED_DIR     = $(DESIGN_ROOT)/build/eco2/final
 RELEASED_RESULTS = $(DESIGN_ROOT)/build/g1200/orfs/results/asap7/grasse_prs/eco2
 RELEASED_CONFIG  = signoff/grasse_prs_1200_eco2.toml
 RELEASED_NAME    = grasse_prs_1200_eco2
+else ifeq ($(GRADE),lp)
+RELEASED_DIR     = $(BUILD)/final
+RELEASED_RESULTS = $(ORFS_RESULTS)
+RELEASED_CONFIG  = signoff/grasse_prs_lp.toml
+RELEASED_NAME    = grasse_prs_lp
 else
 RELEASED_DIR     = $(DESIGN_ROOT)/build/eco1/final
 RELEASED_RESULTS = $(BUILD)/orfs/results/asap7/grasse_prs/eco1
@@ -296,12 +301,12 @@ SIGNOFF_NAME  ?= grasse_prs
 signoff_spef_dir = $(if $(1),$(shell cmp -s $(1)/layout/final.def $(2)/grasse_prs.def && echo $(1)/parasitics))
 VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(RELEASED_NAME)))
 VIEWS_SPEF_DIR = $(call signoff_spef_dir,$(VIEWS_SIGNOFF),$(RELEASED_DIR))
-# make views writes both released layouts' views: release 1.1 in
-# build/flow/views and release 1.3 (ECO 2 on the 1.2 GHz grade) in
-# build/eco2/views.
+# make views writes both released layouts' views: release 1.4 (the
+# low-power layout) in build/lp/views and release 1.3 (ECO 2 on the 1.2 GHz
+# grade) in build/eco2/views.
 ifeq ($(GRADE),)
-views: eco1 eco1-src grade1200 eco2
-	$(MAKE) released-views
+views: lp grade1200 eco2
+	$(LP_MAKE) released-views
 	$(G1200_MAKE) released-views
 endif
 
@@ -438,38 +443,43 @@ drc-windows: $(BUILD)/final/grasse_prs.def
 # The views and the input-hold check read sign-off's parasitics from its
 # folder: build/flow/signoff/NAME for the 1.0625 GHz layouts and
 # build/g1200/signoff/grasse_prs_1200 for the 1.2 GHz grade.
-# All four layouts: release 1.0.1, ECO 1 on it (release 1.1), the 1.2 GHz
-# grade (release 1.2) and ECO 2 on the grade (release 1.3). Each whole run
-# takes about an hour, most of it in the gate-level runs, so the four go side
-# by side, three threads each.
+# All five layouts: release 1.0.1, ECO 1 on it (release 1.1), the 1.2 GHz
+# grade (release 1.2), ECO 2 on the grade (release 1.3) and the low-power
+# layout (release 1.4). Each whole run takes about an hour, most of it in the
+# gate-level runs, so the five go side by side, three threads each.
 SIGNOFF_JOBS ?= 3
 G1200_SIGNOFF = $(DESIGN_ROOT)/build/g1200/signoff
-signoff: finish eco1 eco1-src grade1200 eco2
-	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF)
+LP_SIGNOFF    = $(DESIGN_ROOT)/build/lp/signoff
+signoff: finish eco1 eco1-src grade1200 eco2 lp
+	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF) $(LP_SIGNOFF)
 	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs > $(BUILD)/signoff_grasse_prs.log 2>&1 & base=$$!; \
 	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs_eco1 > $(BUILD)/signoff_grasse_prs_eco1.log 2>&1 & eco=$$!; \
 	signoff run signoff/grasse_prs_1200.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200 > $(G1200_SIGNOFF)/grasse_prs_1200.log 2>&1 & grade=$$!; \
 	signoff run signoff/grasse_prs_1200_eco2.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200_eco2 > $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log 2>&1 & eco2=$$!; \
-	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$eco2 || status=1; \
+	signoff run signoff/grasse_prs_lp.toml -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF)/grasse_prs_lp > $(LP_SIGNOFF)/grasse_prs_lp.log 2>&1 & low=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$eco2 || status=1; wait $$low || status=1; \
 	tail -3 $(BUILD)/signoff_grasse_prs.log $(BUILD)/signoff_grasse_prs_eco1.log $(G1200_SIGNOFF)/grasse_prs_1200.log \
-	  $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log; exit $$status
+	  $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log $(LP_SIGNOFF)/grasse_prs_lp.log; exit $$status
 	$(MAKE) own-checks
 	$(MAKE) eco1-own-checks
 	$(G1200_MAKE) own-checks
 	$(MAKE) eco2-own-checks
+	$(LP_MAKE) own-checks
 	$(MAKE) views
 
-# The release bars on both released layouts, release 1.1 (ECO 1) at
-# 1.0625 GHz and release 1.3 (ECO 2 on the 1.2 GHz grade), after make signoff
-release: eco1 eco1-src grade1200 eco2
-	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_eco1 \
-	  > $(BUILD)/release_grasse_prs_eco1.log 2>&1 & eco=$$!; \
+# The release bars on both released layouts, release 1.4 (the low-power
+# layout) at 1.0625 GHz and release 1.3 (ECO 2 on the 1.2 GHz grade), after
+# make signoff
+release: lp grade1200 eco2
+	mkdir -p $(BUILD)/release $(DESIGN_ROOT)/build/lp/release
+	signoff run signoff/grasse_prs_lp.toml -j $(SIGNOFF_JOBS) --release --out $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp \
+	  > $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log 2>&1 & eco=$$!; \
 	signoff run signoff/grasse_prs_1200_eco2.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_1200_eco2 \
 	  > $(BUILD)/release_grasse_prs_1200_eco2.log 2>&1 & eco2=$$!; \
 	status=0; wait $$eco || status=1; wait $$eco2 || status=1; \
-	tail -3 $(BUILD)/release_grasse_prs_eco1.log $(BUILD)/release_grasse_prs_1200_eco2.log; exit $$status
+	tail -3 $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log $(BUILD)/release_grasse_prs_1200_eco2.log; exit $$status
 
-EARLY_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,signoff/grasse_prs.toml)
+EARLY_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,$(if $(filter lp,$(GRADE)),signoff/grasse_prs_lp.toml,signoff/grasse_prs.toml))
 early: place
 	signoff run $(EARLY_CONFIG) --early $(BUILD)/place/grasse_prs.def
 
@@ -499,7 +509,7 @@ own-checks: finish
 	$(MAKE) xcheck
 	$(MAKE) input-hold
 	$(MAKE) clock-gating
-	$(if $(filter 1200,$(GRADE)),$(MAKE) spares)
+	$(if $(filter 1200 lp,$(GRADE)),$(MAKE) spares)
 
 # Where the spare cells of the 1.2 GHz grade are, and that each cluster is
 # whole, placed and tied (flow/spare_report.py)
@@ -584,10 +594,11 @@ doc/images/units.png: $(BUILD)/final/grasse_prs.def
 	$(PYTHON) flow/unit_image.py --def $< $(addprefix --lef ,$(IMAGE_LEFS)) --out $(abspath $@)
 
 # The sign-off feed points follow the mesh of the final layout.
-power-sources: $(BUILD)/final/grasse_prs.def $(RELEASED_DIR)/grasse_prs.def grade1200
+power-sources: $(BUILD)/final/grasse_prs.def $(DESIGN_ROOT)/build/eco1/final/grasse_prs.def grade1200 lp
 	$(PYTHON) flow/power_sources.py $(BUILD)/final/grasse_prs.def signoff/grasse_prs.toml
-	$(PYTHON) flow/power_sources.py $(RELEASED_DIR)/grasse_prs.def signoff/grasse_prs_eco1.toml
+	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/eco1/final/grasse_prs.def signoff/grasse_prs_eco1.toml
 	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/g1200/final/grasse_prs.def signoff/grasse_prs_1200.toml
+	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/lp/final/grasse_prs.def signoff/grasse_prs_lp.toml
 
 ifeq ($(GRADE),)
 include eco/eco1.mk

@@ -1,3 +1,25 @@
+Power patch of the low-power layout (release 1.4), on the RTL of release 1.1.
+The function at the ports is that of release 1.1; the reason of each change
+is a row of the power table of release 1.1 (runs/lp.rst, "Measure before
+changing", run rel13_eco1_whole).
+
+- SRAM clock gates (prs_sram_256x32.sv, prs_sram_256x128.sv, grasse_prs.sv):
+  the SRAMs' Liberty part is 30.2 mW, 28.6 mW of it on the clock pins, which
+  draw 1.345 pJ on every edge at access duties of 4.2% (accumulator) to 76.8%
+  (banks, twiddle). Each macro's clock runs through a gate opened by its
+  ce_in; test_mode holds the gate open in test.
+- Twiddle read on index change (prs_ifft_ctrl.sv): the twiddle RAM is read at
+  76.8% duty, and pass 1 reads index 0 for all of its 256 butterflies. An
+  issue whose index is the one last read leaves the RAM idle and keeps the
+  captured word. A load clears the held index.
+- Clock gates for wide enables kept on multiplexers (prs_scheduler.sv,
+  prs_ifft_ctrl.sv): 2,525 flops on the free clock drew 3.51 mW, 2.17 mW of
+  it in the scheduler, whose context fields and drop counters change only on
+  an allocation, a move or a drop. Their registers get gates of their own,
+  as do the IFFT's symbol fields, issue tag, bank addresses and twiddle load
+  word. The context fields become registers of each context, so that no
+  array is written under more than one clock.
+
 diff -ruN a/rtl/grasse_prs.sv b/rtl/grasse_prs.sv
 --- a/rtl/grasse_prs.sv
 +++ b/rtl/grasse_prs.sv
@@ -277,7 +299,7 @@ diff -ruN a/rtl/prs_ifft_ctrl.sv b/rtl/prs_ifft_ctrl.sv
 diff -ruN a/rtl/prs_scheduler.sv b/rtl/prs_scheduler.sv
 --- a/rtl/prs_scheduler.sv
 +++ b/rtl/prs_scheduler.sv
-@@ -639,26 +639,46 @@
+@@ -639,26 +639,76 @@
        end
      end
  
@@ -320,30 +342,60 @@ diff -ruN a/rtl/prs_scheduler.sv b/rtl/prs_scheduler.sv
 +      .gated_clk   (update_clk)
 +    );
 +
++    // The fields are registers of the context, so that no array is written
++    // under more than one clock.
++    logic [4:0]  context_entry_q;
++    logic [10:0] context_re_count_q;
++    logic [11:0] context_sequence_id_q;
++    logic [9:0]  context_window_start_q;
++    logic [3:0]  context_start_symbol_q;
++    logic [4:0]  context_end_symbol_q;
++    logic [5:0]  context_repetitions_q;
++    logic [3:0]  context_fp_shift_q;
++    logic [16:0] context_start_slot_q;
++    logic [16:0] context_deadline_q;
++    logic [5:0]  context_slot_q;
++    logic [6:0]  context_ns_q;
++    logic [4:0]  context_repetition_q;
++
 +    always_ff @(posedge allocate_clk) begin
-+      ctx_entry_q[c]        <= best_index_q;
-+      ctx_re_count_q[c]     <= field_re_count;
-+      ctx_sequence_id_q[c]  <= field_sequence_id_q;
-+      ctx_window_start_q[c] <= field_window_start_q;
-+      ctx_start_symbol_q[c] <= field_start_symbol_q;
-+      ctx_end_symbol_q[c]   <= field_end_symbol;
-+      ctx_repetitions_q[c]  <= field_repetitions_q;
-+      ctx_fp_shift_q[c]     <= field_fp_shift_q;
-+      ctx_start_slot_q[c]   <= start_slot_q;
-+      ctx_deadline_q[c]     <= deadline_slot;
++      context_entry_q        <= best_index_q;
++      context_re_count_q     <= field_re_count;
++      context_sequence_id_q  <= field_sequence_id_q;
++      context_window_start_q <= field_window_start_q;
++      context_start_symbol_q <= field_start_symbol_q;
++      context_end_symbol_q   <= field_end_symbol;
++      context_repetitions_q  <= field_repetitions_q;
++      context_fp_shift_q     <= field_fp_shift_q;
++      context_start_slot_q   <= start_slot_q;
++      context_deadline_q     <= deadline_slot;
 +    end
 +
 +    always_ff @(posedge update_clk) begin
-+      ctx_slot_q[c]       <= slot_q[5:0];
-+      ctx_ns_q[c]         <= ns_q;
-+      ctx_repetition_q[c] <= best_repetition;
++      context_slot_q       <= slot_q[5:0];
++      context_ns_q         <= ns_q;
++      context_repetition_q <= best_repetition;
 +    end
++
++    assign ctx_entry_q[c]        = context_entry_q;
++    assign ctx_re_count_q[c]     = context_re_count_q;
++    assign ctx_sequence_id_q[c]  = context_sequence_id_q;
++    assign ctx_window_start_q[c] = context_window_start_q;
++    assign ctx_start_symbol_q[c] = context_start_symbol_q;
++    assign ctx_end_symbol_q[c]   = context_end_symbol_q;
++    assign ctx_repetitions_q[c]  = context_repetitions_q;
++    assign ctx_fp_shift_q[c]     = context_fp_shift_q;
++    assign ctx_start_slot_q[c]   = context_start_slot_q;
++    assign ctx_deadline_q[c]     = context_deadline_q;
++    assign ctx_slot_q[c]         = context_slot_q;
++    assign ctx_ns_q[c]           = context_ns_q;
++    assign ctx_repetition_q[c]   = context_repetition_q;
  
 +    always_ff @(posedge clk) begin
        if (allocate || move) begin
          ctx_seen_q[c] <= 1'b0;
        end else if (start_hit[c]) begin
-@@ -811,11 +831,24 @@
+@@ -811,14 +861,31 @@
      end
    end
  
@@ -362,14 +414,23 @@ diff -ruN a/rtl/prs_scheduler.sv b/rtl/prs_scheduler.sv
 +      .gated_clk   (count_clk)
 +    );
 +
++    logic [15:0] count_q;
++
 +    always_ff @(posedge count_clk) begin
        if (!rst_n) begin
-         drop_count_q[e] <= '0;
+-        drop_count_q[e] <= '0;
 -      end else if (drop_event && best_index_q == e[4:0] && drop_count_q[e] != 16'hFFFF) begin
+-        drop_count_q[e] <= drop_count_q[e] + 16'd1;
++        count_q <= '0;
 +      end else begin
-         drop_count_q[e] <= drop_count_q[e] + 16'd1;
++        count_q <= count_q + 16'd1;
        end
      end
++
++    assign drop_count_q[e] = count_q;
+     assign drop_count[16*e +: 16] = drop_count_q[e];
+   end
+ 
 diff -ruN a/rtl/prs_sram_256x128.sv b/rtl/prs_sram_256x128.sv
 --- a/rtl/prs_sram_256x128.sv
 +++ b/rtl/prs_sram_256x128.sv
@@ -410,9 +471,9 @@ diff -ruN a/rtl/prs_sram_256x128.sv b/rtl/prs_sram_256x128.sv
      .rd_out  (read_data)
    );
  
-+  // The gate latches its enable while the clock is low, so an enable seen
-+  // at a rising edge opens the gate for that edge.
-+  gate_open_on_access: assert property (@(posedge clk) enable |-> gate_enable);
++  // Sampled on both edges: an access seen at a rising edge must show as a
++  // rising macro clock before the next falling edge.
++  gate_open_on_access: assert property (@(clk) (!clk && enable) |=> $rose(macro_clk));
 +
  endmodule
 diff -ruN a/rtl/prs_sram_256x32.sv b/rtl/prs_sram_256x32.sv
@@ -455,8 +516,8 @@ diff -ruN a/rtl/prs_sram_256x32.sv b/rtl/prs_sram_256x32.sv
      .rd_out  (read_data)
    );
  
-+  // The gate latches its enable while the clock is low, so an enable seen
-+  // at a rising edge opens the gate for that edge.
-+  gate_open_on_access: assert property (@(posedge clk) enable |-> gate_enable);
++  // Sampled on both edges: an access seen at a rising edge must show as a
++  // rising macro clock before the next falling edge.
++  gate_open_on_access: assert property (@(clk) (!clk && enable) |=> $rose(macro_clk));
 +
  endmodule

@@ -1,0 +1,70 @@
+# SRAM CLOCK GATES
+# For each SRAM: setup of its gate's enable, the gate's and the SRAM's clock
+# arrival, the skew from gate to SRAM and the worst hold at the SRAM's inputs.
+# One corner a session, on sign-off's parasitics of the layout.
+read_db $::env(GATES_ODB)
+foreach lib $::env(GATES_LIBS) {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(GATES_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(GATES_SPEF)
+
+proc arrival {pin} {
+  with_output_to_variable text {report_arrival $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "sram_gates: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set out [open $::env(GATES_REPORT) w]
+puts $out "# corner $::env(GATES_CORNER): sram gate enable_setup_ps gate_clk_ps sram_clk_ps gate_to_sram_ps worst_input_hold_ps hold_cells_at_inputs"
+set count 0
+foreach sram [get_cells -filter "ref_name =~ fakeram*"] {
+  set name [get_full_name $sram]
+  set clock_pin [get_pins $name/clk]
+  set gate ""
+  foreach driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+    if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set gate [get_cells -of_objects $driver]
+    }
+  }
+  if {$gate eq ""} {
+    error "sram_gates: $name has no clock gate"
+  }
+  set gate_name [get_full_name $gate]
+  set enable [find_timing_paths -to [get_pins $gate_name/ENA] -path_delay max]
+  if {$enable eq ""} {
+    error "sram_gates: the enable of $gate_name is not timed"
+  }
+  set inputs [get_pins -of_objects $sram -filter "direction == input"]
+  set worst 1e9
+  foreach pin $inputs {
+    if {[get_full_name $pin] eq "$name/clk"} {
+      continue
+    }
+    set path [find_timing_paths -to $pin -path_delay min]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  set holds 0
+  foreach pin $inputs {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {[string match hold* [get_full_name [get_cells -of_objects $driver]]]} {
+        incr holds
+      }
+    }
+  }
+  set gate_clock [arrival [get_pins $gate_name/CLK]]
+  set sram_clock [arrival $clock_pin]
+  puts $out [format "%s %s %.1f %.1f %.1f %.1f %.1f %d" $name $gate_name [get_property $enable slack] \
+    $gate_clock $sram_clock [expr {$sram_clock - $gate_clock}] $worst $holds]
+  incr count
+}
+close $out
+if {$count != 10} {
+  error "sram_gates: $count SRAMs, not ten"
+}
