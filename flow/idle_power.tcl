@@ -46,6 +46,9 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> bare_drivers]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial_drivers]} {
   fail "no count in report_parasitic_annotation: $text"
 }
+# Spare cells drive open outputs, which have no wire to extract.
+set spare_outputs [llength [get_pins -quiet -of_objects [get_cells -quiet spare_*] -filter "direction == output"]]
+set bare_drivers [expr {max(0, $bare_drivers - $spare_outputs)}]
 set net_count [llength [get_nets *]]
 if {$bare_drivers > 0.005 * $net_count || $partial_drivers > 0} {
   fail "$bare_drivers bare and $partial_drivers partly annotated of $net_count nets from $::env(IDLE_SPEF)"
