@@ -172,6 +172,18 @@ Findings
      - Bench of the ECO's copy: ``core_reset`` reads ``STATUS`` with four
        words held, after one leaves, in and after a core reset, and INFO in
        full.
+   * - LP-1
+     - moderate
+     - A gated SRAM clock that misses one access leaves a bank word unwritten
+       or a read word stale, and a twiddle word kept across a table load
+       feeds the IFFT an old coefficient. Neither shows at the ports until a
+       symbol's taps are wrong.
+     - Release 1.4 (low-power layout): each SRAM gate is opened by that
+       SRAM's ``ce_in`` itself, with a both-edge assertion in the wrapper;
+       a table load clears the held twiddle index.
+     - Release 1.1's bench on the patched copy (run ``lp_whole``), the
+       gate-enable mutants (``make lp-gate-mutants``) and the directed
+       twiddle cases (``make lp-twiddle-tests``).
 
 Status
 ------
@@ -208,3 +220,9 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
   held and 0x00007000 after one has left, SLVERR in the core reset and
   0x00000000 with OKAY in the first cycle after it, and INFO reads
   0x50522818.
+- LP-1: closed by release 1.1's bench, unchanged, on the patched copy
+  (sign-off's bench check of run ``lp_whole``, with the assertion on every
+  run), by ``make lp-gate-mutants`` (every mutant that cuts an SRAM enable
+  short is killed; two that cut the twiddle read short survive the bench)
+  and by ``make lp-twiddle-tests``, whose three directed cases kill those
+  two.

@@ -18,11 +18,14 @@ Release  Layout                                  Core clock  REVISION  ``STATUS[
 1.1      ECO 1 on run r7 (released)              941 ps      1         0
 1.2      the 1.2 GHz grade, run a1               833 ps      1         0
 1.3      ECO 2 on the 1.2 GHz grade (released)   833 ps      2         RESULT_FULL
+1.4      the low-power layout (released)         941 ps      1         0
 =======  ======================================  ==========  ========  ====================
 
-The two released layouts are release 1.1 at 1.0625 GHz and release 1.3 at
-1.2 GHz. Both have the die, ports, pin positions and pin order of release
-1.1, so one footprint serves either.
+The two released layouts are release 1.4 at 1.0625 GHz and release 1.3 at
+1.2 GHz. Release 1.4 has the function of release 1.1, bit for bit at the
+ports, ``INFO`` included, with less power, and replaces it. All have the die,
+ports, pin positions and pin order of release 1.1, so one footprint serves
+any of them.
 
 Clock and enable
 ----------------
@@ -139,6 +142,33 @@ Total power                        75.8 mW
 SRAMs                              55.2 mW (estimate)
 Static drop, VDD and VSS           1.68% (11.8 mV), at bank B 2's supply pin
 =================================  ==========================================
+
+Release 1.4 gates each SRAM's clock with its access and most wide register
+groups with their enables. Sign-off's figures for the released layouts, at
+TT, with the activity of the sustained workload and, for the idle figure,
+of its quietest stretch (cycles 79,024 to 81,967 of the ``workload`` run:
+no AXI transfer, RE beat or result, the pass-through still moving):
+
+==================================  =================  =================  =================
+Figure                              Release 1.1        Release 1.4        Release 1.3
+==================================  =================  =================  =================
+Total power, workload               75.95 mW           63.89 mW           86.54 mW
+SRAMs (stated 25.0 mW included)     55.22 mW           46.00 mW           62.60 mW
+Clock                               4.76 mW            4.07 mW            5.62 mW
+Sequential cells                    8.51 mW            6.41 mW            9.67 mW
+Leakage                             1.39 mW            1.38 mW            1.42 mW
+Idle window, from the flow's        38.37 mW           6.70 mW            not run
+analysis (SRAM Liberty only)
+Static drop, VDD and VSS            1.69%              1.47%              1.92%
+==================================  =================  =================  =================
+
+The idle figures come from ``make idle-power`` (``flow/idle_power.tcl``),
+which prices a gate-level simulation of the window with sign-off's TT
+parasitics. They leave out the 25.0 mW that the specification states for
+the SRAMs, because that is a fixed figure with no activity, and the
+pass-through's 512 flops load in every cycle of the window. With its SRAM
+clocks stopped, an idle release 1.4 draws the SRAMs' leakage (1.29 mW) and
+no clock-pin power, where release 1.1 draws 28.6 mW in them.
 
 The SRAM share is an estimate and a pessimistic one. Sign-off adds the
 figures that the specification states for the analysis (2.0 mW for each

@@ -20,3 +20,8 @@ r7,a driver buffer beside the tree and the SRAM buffer at its pin,finish,49.1,0.
 g1200_t0,1.2 GHz grade trial: the 1.1 RTL at 833 ps through the present flow (eight threads),finish,9.1,0.0,26.7,0,0,53471,,,sign-off (slack and electrical) setup 31.1 ps at SS and hold 9.0 ps at FF; SLVT 5.8%
 g1200_c1,1.2 GHz grade control: the netlist synthesized for 941 ps laid out at 833 ps with spares,finish,-4.5,,21.5,0,0,54724,,,sign-off (slack) setup 18.5 ps at SS and hold 8.6 ps at FF; not kept
 g1200_a1,1.2 GHz grade: 540 spare cells in 36 clusters after global placement (the released layout of the grade),finish,38.8,0.0,26.3,0,0,54242,8389.3,,sign-off PASS (g1200_whole): setup 55.9 ps at SS and hold 9.0 ps at FF; SLVT 9.0%; IR drop 1.92%; 86.54 mW at TT
+lp_t0,low-power layout trial: power patch (SRAM gates; twiddle read on index change; register gates); gates from 4 bits; spares with an AXI cluster,finish,8.4,0.0,28.9,2097,0,51039,8156.1,,sign-off (slack; power; frozen) setup 38.2 ps at SS and hold 7.0 ps at FF; 63.87 mW at TT
+lp_t1,t0 with the scan chains walked again by clock arrival and port-register taps,finish,8.5,0.0,28.7,2140,0,51394,8171.2,,hold cells 3136 against 2745; not kept (links already within 5 ps; no port driver late)
+lp_t2,t0 with the both-edge SRAM gate assertion,finish,8.4,0.0,28.9,2097,0,51039,8156.1,,routed DEF byte for byte that of t0
+lp_t3,t0 with a 5 ps flow hold margin,finish,3.7,0.0,25.1,1967,0,51137,8148.8,,hold cells 2843 in 1464 chains; not kept
+lp,context fields as registers of their own context (the released low-power layout),finish,54.6,0.0,28.2,1313,0,50879,8151.6,,see runs/lp.rst for sign-off (lp_whole and lp_release)
