@@ -154,7 +154,7 @@ Figure                              Release 1.1        Release 1.4        Releas
 ==================================  =================  =================  =================
 Total power, workload               75.95 mW           63.89 mW           86.54 mW
 SRAMs (stated 25.0 mW included)     55.22 mW           46.00 mW           62.60 mW
-Clock                               4.76 mW            4.07 mW            5.62 mW
+Clock                               4.76 mW            4.06 mW            5.62 mW
 Sequential cells                    8.51 mW            6.41 mW            9.67 mW
 Leakage                             1.39 mW            1.38 mW            1.42 mW
 Idle window, from the flow's        38.37 mW           6.70 mW            not run

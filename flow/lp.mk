@@ -36,8 +36,8 @@ lp-%: lp-src
 # The power table of release 1.1 and of this layout side by side, hold cells
 # by class on both, and the SRAM clock gates at SS and FF, each from the last
 # whole sign-off run of its layout.
-LP_RUN    ?= $(DESIGN_ROOT)/build/lp/signoff/grasse_prs_lp
-REL11_RUN ?= $(DESIGN_ROOT)/build/flow/signoff/grasse_prs_eco1
+LP_RUN    ?= build/lp/signoff/grasse_prs_lp
+REL11_RUN ?= build/flow/signoff/grasse_prs_eco1
 LP_RECORDS = $(DESIGN_ROOT)/build/lp/records
 runs/lp_power.rst: $(LP_RUN)/report.json $(REL11_RUN)/report.json flow/power_table.py
 	$(PYTHON) flow/power_table.py --run $(REL11_RUN) --netlist build/eco1/final/grasse_prs.v --label rel11 \
