@@ -170,8 +170,10 @@ and 99.65% of branches, mutants 96.7% (29 of 30) and 100% of control (20 of
 result queue's free-space count. The first release run (``lp_release``,
 ``build/lp/release/grasse_prs_lp``) ran beside the whole run and failed
 only its ``record`` check, because ``runs/signoff.csv`` had no row for the
-layout yet; every other check passed. It is run again as ``lp_release2``
-after the record was committed.
+layout yet; every other check passed. Run again after the record was
+committed (``lp_release2``, ``build/lp/release/grasse_prs_lp2``, ten
+threads, 47 minutes), it gives **SIGNOFF PASS** with the release bars,
+30 checks.
 
 ==============================  ================  ================  ===========
 Figure                          Release 1.1       Release 1.4       Limit
