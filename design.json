@@ -46,7 +46,8 @@
   "bench": {
     "top": "grasse_prs_tb",
     "files": [
-      "tb/grasse_prs_tb.sv"
+      "tb/grasse_prs_tb.sv",
+      "tb/result_queue_space.sv"
     ],
     "inc": [],
     "data": [
