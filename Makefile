@@ -603,6 +603,7 @@ power-sources: $(BUILD)/final/grasse_prs.def $(DESIGN_ROOT)/build/eco1/final/gra
 ifeq ($(GRADE),)
 include eco/eco1.mk
 include eco/eco2.mk
+include tb/queue_space.mk
 endif
 include flow/grade1200.mk
 include flow/lp.mk

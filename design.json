@@ -46,8 +46,7 @@
   "bench": {
     "top": "grasse_prs_tb",
     "files": [
-      "tb/grasse_prs_tb.sv",
-      "tb/result_queue_space.sv"
+      "tb/grasse_prs_tb.sv"
     ],
     "inc": [],
     "data": [
