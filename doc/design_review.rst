@@ -184,6 +184,22 @@ Findings
      - Release 1.1's bench on the patched copy (run ``lp_whole``), the
        gate-enable mutants (``make lp-gate-mutants``) and the directed
        twiddle cases (``make lp-twiddle-tests``).
+   * - TB-1
+     - minor
+     - An error in the result queue's free-word count with two words held
+       or fewer passes every run. Word 1 counted as held (mutant 9 of
+       sign-off's draw, a survivor on every configuration) changes no port,
+       and a hand-made count with word 2 held passed every run too. No run
+       of the frozen bench offers a result to a full queue.
+     - Bench property ``result_queue_space``, bound into
+       ``prs_result_queue``: the words held, counted from push, pop and reset
+       at the queue's ports, against ``space`` and ``res_valid`` in every
+       cycle, and no push into a full queue without a pop.
+     - ``make queue-space`` on the RTL of all five configurations, whose
+       runs pass; ``make queue-space-faults``, in which copies with word 1
+       or word 2 held fail every run. Kept out of ``design.json``, because
+       sign-off's design check refuses a bench that reaches inside the
+       design.
 
 Status
 ------
@@ -226,3 +242,9 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
   short is killed; two that cut the twiddle read short survive the bench)
   and by ``make lp-twiddle-tests``, whose three directed cases kill those
   two.
+- TB-1: the count is checked in every cycle of every run on the RTL of all
+  five configurations by ``make queue-space`` (testbench notes, Result
+  queue property), which CI runs. Open for sign-off: mutant 9 still
+  survives on every configuration, because the mutants check builds the
+  bench on a flat copy of the RTL in which the queue has no module and
+  ``space`` no net, and no port can show that mutant.
