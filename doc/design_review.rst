@@ -247,4 +247,5 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
   queue property), which CI runs. Open for sign-off: mutant 9 still
   survives on every configuration, because the mutants check builds the
   bench on a flat copy of the RTL in which the queue has no module and
-  ``space`` no net, and no port can show that mutant.
+  ``space`` no net. ``make queue-space-proof`` proves that no port and
+  neither of the scheduler's comparisons can show that mutant.

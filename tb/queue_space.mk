@@ -7,7 +7,7 @@ QUEUE_WORK    := build/queue
 QUEUE_DESIGNS := frozen:design.json eco1:build/eco1/src/design.json eco2:build/eco2/src/design.json lp:build/lp/src/design.json
 QUEUE_RUN      = $(PYTHON) tb/queue_space.py --sim '$(IDLE_SIM)' --threads $(THREADS)
 
-.PHONY: queue-space queue-space-faults
+.PHONY: queue-space queue-space-faults queue-space-proof
 queue-space: eco1-src eco2-src lp-src
 	@failed=0; for entry in $(QUEUE_DESIGNS); do \
 	  name=$${entry%%:*}; design=$${entry#*:}; echo "queue-space: $$name ($$design)"; \
@@ -33,3 +33,12 @@ queue-space-faults:
 	  echo "queue-space-faults: word $$word counted as held"; \
 	  $(QUEUE_RUN) --design $$copy/design.json --work $$copy/run --expect-fail || exit 1; \
 	done
+
+# PROOF FOR THE SURVIVOR
+# Mutant 9 of sign-off's draw counts word 1 as held. A miter of the queue
+# against that copy, by induction, shows that the scheduler's two
+# comparisons and the result port never differ; the copy with word 2 held
+# must differ, as a bad input.
+queue-space-proof:
+	$(PYTHON) tb/queue_space_proof.py --word 1 --work $(QUEUE_WORK)/proof/word1
+	$(PYTHON) tb/queue_space_proof.py --word 2 --work $(QUEUE_WORK)/proof/word2 --expect-fail
