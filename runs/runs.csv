@@ -25,3 +25,5 @@ lp_t1,t0 with the scan chains walked again by clock arrival and port-register ta
 lp_t2,t0 with the both-edge SRAM gate assertion,finish,8.4,0.0,28.9,2097,0,51039,8156.1,,routed DEF byte for byte that of t0
 lp_t3,t0 with a 5 ps flow hold margin,finish,3.7,0.0,25.1,1967,0,51137,8148.8,,hold cells 2843 in 1464 chains; not kept
 lp,context fields as registers of their own context (the released low-power layout),finish,54.6,0.0,28.2,1313,0,50879,8151.6,,see runs/lp.rst for sign-off (lp_whole and lp_release)
+lp141_a1,low-power layout: SRAM gates sized to ICGx4; taps moved up until the SRAM inputs' worst hold on the placement estimate meets the 10 ps flow margin,finish,59.5,0.0,27.1,,0,51123,,,68 hold cells at SRAM inputs (62 on u_acc write data); 2929 in all; replaced before sign-off
+lp141_a2,a1 with each SRAM gate held (FIRM) at a legal place beside its clock pin and the taps checked again after setup repair (the released layout of release 1.4.1),finish,35.9,0.0,25.8,1528,0,50978,8166.2,,8 hold cells at SRAM inputs; 2852 in all; see runs/lp.rst for sign-off (lp141_whole and lp141_release)

@@ -57,15 +57,15 @@ grasse_prs_eco1,timed_endpoints,43474
 grasse_prs_eco1,wire_length_um,501361
 grasse_prs_lp,bench_latency_cycles,1587
 grasse_prs_lp,bench_symbol_cycles,1316
-grasse_prs_lp,cell_area_um2,8151.65
+grasse_prs_lp,cell_area_um2,8166.16
 grasse_prs_lp,core_area_um2,23720.5
 grasse_prs_lp,die_area_um2,26539
 grasse_prs_lp,excepted_endpoints,0
 grasse_prs_lp,exceptions,4
-grasse_prs_lp,hold_slack_ns,0.007444
+grasse_prs_lp,hold_slack_ns,0.009504
 grasse_prs_lp,period_ns,0.941
-grasse_prs_lp,power_mw,63.8932
-grasse_prs_lp,setup_slack_ns,0.06738
+grasse_prs_lp,power_mw,63.9621
+grasse_prs_lp,setup_slack_ns,0.060739
 grasse_prs_lp,synth_cells,44691
 grasse_prs_lp,timed_endpoints,43674
-grasse_prs_lp,wire_length_um,490038
+grasse_prs_lp,wire_length_um,493382
