@@ -18,12 +18,15 @@ Release  Layout                                  Core clock  REVISION  ``STATUS[
 1.1      ECO 1 on run r7 (released)              941 ps      1         0
 1.2      the 1.2 GHz grade, run a1               833 ps      1         0
 1.3      ECO 2 on the 1.2 GHz grade (released)   833 ps      2         RESULT_FULL
-1.4      the low-power layout (released)         941 ps      1         0
+1.4      the low-power layout                    941 ps      1         0
+1.4.1    the low-power layout, laid out again    941 ps      1         0
+         (released)
 =======  ======================================  ==========  ========  ====================
 
-The two released layouts are release 1.4 at 1.0625 GHz and release 1.3 at
-1.2 GHz. Release 1.4 has the function of release 1.1, bit for bit at the
-ports, ``INFO`` included, with less power, and replaces it. All have the die,
+The two released layouts are release 1.4.1 at 1.0625 GHz and release 1.3
+at 1.2 GHz. Releases 1.4 and 1.4.1 have the function of release 1.1, bit
+for bit at the ports, ``INFO`` included, with less power, and replace it;
+release 1.4.1 differs from 1.4 only in its layout. All have the die,
 ports, pin positions and pin order of release 1.1, so one footprint serves
 any of them.
 
@@ -143,31 +146,43 @@ SRAMs                              55.2 mW (estimate)
 Static drop, VDD and VSS           1.68% (11.8 mV), at bank B 2's supply pin
 =================================  ==========================================
 
-Release 1.4 gates each SRAM's clock with its access and most wide register
-groups with their enables. Sign-off's figures for the released layouts, at
-TT, with the activity of the sustained workload and, for the idle figure,
-of its quietest stretch (cycles 79,024 to 81,967 of the ``workload`` run:
-no AXI transfer, RE beat or result, the pass-through still moving):
+The low-power layout gates each SRAM's clock with its access and most wide
+register groups with their enables. Sign-off's figures for the released
+layouts, at TT, with the activity of the sustained workload; for the idle
+window, of its quietest stretch (cycles 79,024 to 81,967 of the
+``workload`` run: no AXI transfer, RE beat or result, the pass-through
+still moving); and for standby, of an own bench that boots the block and
+then holds every port still for 2,944 cycles:
 
 ==================================  =================  =================  =================
-Figure                              Release 1.1        Release 1.4        Release 1.3
+Figure                              Release 1.1        Release 1.4.1      Release 1.3
 ==================================  =================  =================  =================
-Total power, workload               75.95 mW           63.89 mW           86.54 mW
-SRAMs (stated 25.0 mW included)     55.22 mW           46.00 mW           62.60 mW
-Clock                               4.76 mW            4.06 mW            5.62 mW
+Total power, workload               75.95 mW           63.96 mW           86.54 mW
+SRAMs (stated 25.0 mW included)     55.22 mW           46.01 mW           62.60 mW
+Clock                               4.76 mW            4.07 mW            5.62 mW
 Sequential cells                    8.51 mW            6.41 mW            9.67 mW
 Leakage                             1.39 mW            1.38 mW            1.42 mW
-Idle window, from the flow's        38.37 mW           6.70 mW            not run
+Idle window, from the flow's        38.37 mW           6.71 mW            not run
 analysis (SRAM Liberty only)
+Standby, no traffic, from the       37.68 mW           6.04 mW            not run
+flow's analysis (SRAM Liberty
+only)
 Static drop, VDD and VSS            1.69%              1.47%              1.92%
 ==================================  =================  =================  =================
 
-The idle figures come from ``make idle-power`` (``flow/idle_power.tcl``),
-which prices a gate-level simulation of the window with sign-off's TT
-parasitics. They leave out the 25.0 mW that the specification states for
-the SRAMs, because that is a fixed figure with no activity, and the
-pass-through's 512 flops load in every cycle of the window. With its SRAM
-clocks stopped, an idle release 1.4 draws the SRAMs' leakage (1.29 mW) and
+The idle figures come from ``make idle-power`` and the standby figures
+from ``make -f flow/idle_power.mk standby-power`` and ``standby-power-lp``;
+both price a gate-level simulation of their window with sign-off's TT
+parasitics (``flow/idle_power.tcl``). The standby bench boots the block
+over AXI as firmware would (``CONTROL``, the twiddle table, the resource
+table, the interrupt enables), then leaves the clock and ``aclken``
+running with no RE beat, pass-through beat, AXI transfer or result, and
+fails if any port moves. The pass-through's traffic makes the difference
+between the idle window and standby (0.69 and 0.67 mW), because the
+pass-through's 512 flops load in every cycle of the idle window. Both
+leave out the 25.0 mW that the specification states for the SRAMs, because
+that is a fixed figure with no activity. With its SRAM
+clocks stopped, an idle release 1.4.1 draws the SRAMs' leakage (1.29 mW) and
 no clock-pin power, where release 1.1 draws 28.6 mW in them.
 
 The SRAM share is an estimate and a pessimistic one. Sign-off adds the

@@ -217,3 +217,45 @@ Not checked here
   (1,117 in r7) were not traced to their causes.
 - r6b to r6f were judged by the flow's extraction only. r6 and r7 went
   through the whole sign-off.
+
+Targets and results of release 1.0.1
+------------------------------------
+
+The README gave this table until release 1.4.1, which replaced it with
+that of the released 1.0625 GHz layout.
+
+=================================  =======================  =========================  =====
+Target                             Limit                    Measured                   Run
+=================================  =======================  =========================  =====
+Core clock, setup at SS            941 ps                   +55.3 ps slack             r7
+Hold at FF                         0                        +9.1 ps slack              r7
+Input hold, any driver             0                        +11.9 ps, no driver        r7
+AXI clock, scan shift              1,882 ps, 5.0 ns         met, +2,022 ps in shift    r7
+Port budgets                       400/470/380/900 ps       met                        r7
+Port-register skew                 30 ps of the mean        10.4 ps                    r7
+Sustained symbol interval          1,600 cycles             1,316 cycles               bench
+Latency, first RE to last tap      1,600 cycles             1,587 cycles               bench
+Static IR drop                     3% per rail              1.68% (11.8 mV)            r7
+SLVT share                         at most 25% of cells     3.3%                       r7
+Signal layers                      M1 to M7, M8/M9 power    M2 to M7, M8/M9 power      r7
+Outline (die)                      1.6:1, 53% at start      1.6000:1, 53.07%           r7
+Die area                           frozen, 26,562 um²       26,539 um²                 r7
+Placed cells                       about 50,000             53,804                     r7
+Scan                               16 chains                16 of 631 to 632 flops     r7
+Clock gating                       throughout               75.0% of flops, 571 gates  r7
+Bit-slice columns                  on their sites           all, after routing         r7
+=================================  =======================  =========================  =====
+
+The runs before r7 are in ``runs/layout.rst`` and ``runs/signoff.rst``. The bench figures come from
+sign-off's bench check in the release 1.0.1 run, on 1,024-RE symbols. Input hold is the own check ``make input-hold``
+(both modes, SS, TT and FF, with the stated BUFx2 and with no driver), and
+clock gating is ``make clock-gating``. The 2,525 flops without a clock gate
+are listed by unit and reason in its report: 1,546 whose wide enable
+synthesis kept as a multiplexer, 541 that load every cycle (pass-through
+stages among them), 372 whose enable serves fewer than 8 bits, 64 valid and
+handshake bits and 2 synchronizers. Of the 53,804 placed cells, 37,395 are
+logic, 10,107 flops, 571 clock gates, 41 ties and 5,690 buffers (3,175 for
+hold, 1,331 for setup, 576 at ports, 377 in the clock tree, 200 for scan and
+31 for slew); 4,377 taps come on top. The SRAMs have a typical timing view
+only, so every path through them and the SRAM power (2.0 mW per 256x32,
+4.5 mW per 256x128, as the specification states) are estimates.

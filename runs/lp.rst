@@ -1,5 +1,5 @@
-The low-power layout (release 1.4)
-==================================
+The low-power layout (releases 1.4 and 1.4.1)
+=============================================
 
 The low-power layout, ``grasse_prs_lp``, is the function of release 1.1 at
 941 ps in the footprint of release 1.1, with less power and less cell area.
@@ -152,10 +152,7 @@ The enables come straight from registers (``bank_enable_q``,
 gate is large even though the gate is clocked early. The gate's own delay
 into the SRAM's 25 fF clock pin is 40 to 44 ps at FF, which the taps take
 up. Seven SRAMs still take hold cells at their inputs, 144 in all against 47
-in release 1.1: the tap stops at the first level that is early enough by the
-placement estimate, and routing took some of that margin back. A larger gate
-(or a buffer behind it) and a lead of more than 25 ps would be the next
-step; it was not run. In scan shift the gates are open (``test_mode``), and
+in release 1.1. Release 1.4.1 (below) found the causes and takes them to 8. In scan shift the gates are open (``test_mode``), and
 in the ``shift`` mode sign-off times the SRAMs behind them.
 
 Sign-off
@@ -333,3 +330,273 @@ What failed on the way
   rising macro clock before the next falling edge.
 - One ``--release`` run lost its routing check to the kernel's memory limit
   (five sign-off runs side by side) and was run again.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 lays the low-power layout out again with the SRAM clock gates
+reworked for the SRAMs' input hold. The RTL, the patch, the footprint,
+floorplan, spares and flow settings are those of release 1.4; only the two
+clock-tree hooks (``flow/hooks/pre_cts_lp.tcl``, ``post_cts_lp.tcl``)
+changed. The new layout is run ``a2`` (``make lp``, routed DEF
+``513fa416...``). The same release adds the result queue property of the
+testbench notes and the standby figures below.
+
+Cause
+~~~~~
+
+Release 1.4 put 144 hold cells on SRAM inputs, where release 1.1 had 47.
+We rebuilt its layout (run ``r14``, DEF ``c5e639a7...``, byte for byte) and
+read the SRAM-input hold paths at FF, on sign-off's parasitics of a partial
+run (``--only parasitics,slack``, folder ``build/lp_r14/signoff``) and on
+the flow's own databases:
+
+- Each gate was an ICGx2. It took 40 to 44 ps into the SRAM's 25 fF clock
+  pin at FF; on the twiddle gate an ICGx3 took 34.3 ps, an ICGx4 30.9 ps
+  and an ICGx5 29.7 ps (the flow's extraction of ``r14``).
+- The tap was chosen for a lead of 25 ps before the mean of the writers'
+  clocks. On the placement estimate after the tree, with the hold cells'
+  own delay taken out, that left 143 inputs short of the flow's 10 ps hold
+  margin, by up to 21 ps, against the SRAMs' 50 ps hold time and 8 ps of
+  uncertainty, which is the count that repair then padded. The estimate
+  reads 1 to 7 ps less slack at these inputs than the routed extraction.
+- The legaliser moved the gates of ``u_acc`` and ``u_twiddle`` 18 and 10 um
+  from their clock pins into free sites, which added up to 15 ps of wire.
+
+Attempts
+~~~~~~~~
+
+- **a1.** The gate sized up to an ICGx4, and the tap moved up the tree
+  until the worst hold slack at the SRAM's inputs, on the placement
+  estimate at the fast corner, reaches the flow's 10 ps hold margin.
+  Every SRAM met the goal after its taps, yet repair still put 68 hold
+  cells on SRAM inputs, 62 of them on ``u_acc``'s write data. Setup repair,
+  which runs first, sizes cells and clock gates over the whole block (2,772
+  cells in that step, 1,323 of them to another threshold voltage), and it
+  moved the writers' clocks by up to 17 ps after the taps were chosen.
+  ``u_acc``'s gate was also placed 24 um from its pin by the legaliser.
+- **a2.** As a1, with two changes. Each gate gets a free, legal place in
+  the row nearest its SRAM's clock pin, against the SRAM's edge, and is kept
+  there (FIRM), so that every gate is 2.7 to 2.8 um from its pin. The taps
+  are chosen, then setup repair runs alone, the taps are checked again
+  (one more move, ``u_bank_a[1]``), and hold repair runs last. Hold cells
+  at SRAM inputs: 8 (``u_acc`` 4, ``u_bank_a[0]`` and ``u_bank_b[0]`` 2 each,
+  all on ``ce_in``, ``we_in`` or write data), against 47 in release 1.1.
+  All hold cells fell from 2,900 to 2,852.
+
+No third attempt was needed. The goal is the flow's margin on the
+placement estimate, so each SRAM ends with a lead of 31 to 52 ps at FF on
+sign-off's parasitics.
+
+SRAM gate table
+~~~~~~~~~~~~~~~
+
+``flow/sram_gates.tcl``, one corner a session, on sign-off's parasitics:
+release 1.4 (run ``r14``) and release 1.4.1 (run ``a2``, whole run
+``lp141_whole``). The tap level counts the clock buffers between the clock
+port and the tree net that feeds the gate's own feed buffer. The lead is the
+writers' mean clock arrival less the SRAM's clock arrival. Lead, gate to
+SRAM and input hold are at FF; setup into and out of each SRAM at SS.
+
+=====  =================  ======  =====  =======  =======  ========  =====  ========  =========
+Run    SRAM               Gate    Tap    Lead     Gate to  Input     Hold   Setup in  Setup out
+                          cell    level           SRAM     hold      cells
+=====  =================  ======  =====  =======  =======  ========  =====  ========  =========
+r14    ``u_acc``          ICGx2   1      56.2 ps  43.9 ps  +40.1 ps  0      +581.9    +689.6
+       ``u_bank_a[0]``    ICGx2   1      46.2 ps  43.3 ps  +24.4 ps  0      +534.3    +651.2
+       ``u_bank_a[1]``    ICGx2   1      43.6 ps  43.7 ps  +21.1 ps  0      +505.2    +665.2
+       ``u_bank_a[2]``    ICGx2   2      29.6 ps  41.8 ps  +17.5 ps  14     +605.8    +646.7
+       ``u_bank_a[3]``    ICGx2   2      28.9 ps  41.3 ps  +16.5 ps  33     +607.2    +645.4
+       ``u_bank_b[0]``    ICGx2   2      33.0 ps  42.6 ps  +25.7 ps  10     +577.3    +623.7
+       ``u_bank_b[1]``    ICGx2   2      34.9 ps  41.2 ps  +19.9 ps  2      +609.5    +629.0
+       ``u_bank_b[2]``    ICGx2   2      39.1 ps  41.8 ps  +25.4 ps  9      +604.5    +639.1
+       ``u_bank_b[3]``    ICGx2   2      39.3 ps  40.3 ps  +20.1 ps  5      +609.3    +648.4
+       ``u_twiddle``      ICGx2   2      33.8 ps  42.5 ps  +23.2 ps  71     +602.1    +649.2
+a2     ``u_acc``          ICGx4   2      34.2 ps  31.6 ps  +20.1 ps  4      +610.2    +665.8
+       ``u_bank_a[0]``    ICGx4   2      31.2 ps  32.9 ps  +23.3 ps  2      +550.4    +640.0
+       ``u_bank_a[1]``    ICGx4   1      52.2 ps  33.1 ps  +29.0 ps  0      +553.3    +693.1
+       ``u_bank_a[2]``    ICGx4   2      35.7 ps  31.4 ps  +21.6 ps  0      +619.4    +668.0
+       ``u_bank_a[3]``    ICGx4   2      36.7 ps  31.2 ps  +17.4 ps  0      +631.8    +668.5
+       ``u_bank_b[0]``    ICGx4   2      40.6 ps  31.3 ps  +21.8 ps  2      +551.5    +652.5
+       ``u_bank_b[1]``    ICGx4   2      43.1 ps  30.5 ps  +25.4 ps  0      +591.1    +658.5
+       ``u_bank_b[2]``    ICGx4   2      46.6 ps  29.4 ps  +22.2 ps  0      +588.9    +668.1
+       ``u_bank_b[3]``    ICGx4   2      46.1 ps  29.1 ps  +21.0 ps  0      +586.3    +669.2
+       ``u_twiddle``      ICGx4   2      44.7 ps  29.4 ps  +24.4 ps  0      +611.1    +679.7
+=====  =================  ======  =====  =======  =======  ========  =====  ========  =========
+
+
+Setup is in ps. The input hold is after the hold cells. The earlier SRAM
+clocks cost setup into the SRAMs nothing that matters (at least +505 ps
+before and +550 ps after) and leave setup out of them at +623 ps or more.
+The enables' setup at each gate stays large (+558.9 ps or more at SS).
+
+Runs
+~~~~
+
+=====  ==========================================  ========  =======  ==========  ========  =========  ===========
+Run    Change                                      Setup,    Hold,    SRAM-input  All hold  Cell area  Power
+                                                   SS        FF       hold cells  cells                (TT)
+=====  ==========================================  ========  =======  ==========  ========  =========  ===========
+r14    release 1.4 rebuilt                         +67.4 ps  +7.4 ps  144         2,900     8,152 um²  63.89 mW
+a1     ICGx4, taps by the SRAM inputs' hold        -         -        68          2,929     -          -
+a2     a1, gates held at their pins, taps checked  +60.7 ps  +9.5 ps  8           2,852     8,166 um²  63.96 mW
+       again after setup repair (released)
+=====  ==========================================  ========  =======  ==========  ========  =========  ===========
+
+The figures of ``r14`` are those of ``lp_whole`` (release 1.4), whose DEF
+is the same. Run ``a1`` was replaced by ``a2`` before sign-off judged it,
+so it has no sign-off figures; its hold cells were counted on its routed
+netlist by ``flow/hold_cells.py``. The figures of ``a2`` are those of its
+whole run, ``lp141_whole``.
+
+Standby power
+~~~~~~~~~~~~~
+
+The idle window of the workload still carries pass-through traffic, because
+the workload never stops it. ``make -f flow/idle_power.mk standby-power``
+(release 1.1) and ``standby-power-lp`` (this layout) therefore run an own
+bench, ``flow/idle/standby_tb.sv``, on the routed netlist: both resets, then
+the firmware boot of the integration notes over AXI (``CONTROL``, the 256
+twiddle words, the resource table that the workload leaves, every interrupt
+enable, 791 writes), 26 reads compared with the model, 256 cycles to settle,
+and then 2,944 cycles (the idle window's length) with the clock and
+``aclken`` running and every other port still: no RE beat, no pass-through
+beat, no AXI transfer, ``res_ready`` high, no reset or test control. The
+bench fails if any port group moves in the window, and
+``standby-power-faults`` sees it fail on one beat of pass-through, RE, AXI
+read and ``res_ready``, and on a wrong read-back. The window is priced at TT
+by ``flow/idle_power.tcl`` with sign-off's parasitics of a run of the
+parasitics check alone on the same DEF (``build/standby/signoff_eco1`` and
+``signoff_lp``):
+
+=================  ============  ============  ============  ============
+Group              Release 1.1   Release 1.1   1.4.1         1.4.1
+                   standby       idle window   standby       idle window
+=================  ============  ============  ============  ============
+SRAMs (Liberty)    29.88 mW      29.88 mW      1.29 mW       1.29 mW
+Clock network      3.51 mW       3.51 mW       2.69 mW       2.69 mW
+Clock gates        0.40 mW       0.40 mW       0.42 mW       0.42 mW
+Flops              3.82 mW       3.96 mW       1.57 mW       1.71 mW
+Other              0.08 mW       0.62 mW       0.08 mW       0.61 mW
+All                37.68 mW      38.37 mW      6.04 mW       6.71 mW
+=================  ============  ============  ============  ============
+
+Folders: ``build/standby/eco1``, ``build/standby/lp`` and, for the idle
+window on the same parasitics, ``build/standby/idle_eco1`` and
+``idle_lp``. The pass-through accounts for the difference (0.69 and
+0.67 mW). The simulation has no delays (no glitch power) and two states, so
+an X inside the design is not seen; the stated 25.0 mW of the SRAMs is left
+out, as for the idle window.
+
+Gate-enable mutants
+~~~~~~~~~~~~~~~~~~~
+
+``make lp-gate-mutants`` on the final patch (``build/lp/tests/gate_mutants.txt``,
+44 mutants and the unchanged copy, 37 minutes, two side by side) replaces
+the table of release 1.4, which ran before the patch's last two changes.
+Each mutant runs release 1.1's twelve bench runs on its own copy:
+
+=================================  ==========  ======================
+Mutant                             Class       Bench verdict
+=================================  ==========  ======================
+``bank.stuck_0``                   cut short   killed, 12 of 12 runs
+``bank.stuck_1``                   held open   survived
+``bank.and_address_0``             cut short   killed, 12 of 12 runs
+``bank.and_address_7``             cut short   killed, 12 of 12 runs
+``bank.reads_only``                cut short   killed, 12 of 12 runs
+``bank.writes_only``               cut short   killed, 12 of 12 runs
+``bank.or_write``                  held open   survived
+``bank.or_address_0``              held open   survived
+``bank.test_inverted``             held open   survived
+``bank.pin_address_0``             cut short   killed, 12 of 12 runs
+``wide.stuck_0``                   cut short   killed, 12 of 12 runs
+``wide.stuck_1``                   held open   survived
+``wide.and_address_0``             cut short   killed, 12 of 12 runs
+``wide.and_address_7``             cut short   killed, 12 of 12 runs
+``wide.reads_only``                cut short   killed, 12 of 12 runs
+``wide.writes_only``               cut short   killed, 12 of 12 runs
+``wide.or_write``                  held open   survived
+``wide.or_address_0``              held open   survived
+``wide.test_inverted``             held open   survived
+``wide.pin_address_0``             cut short   killed, 12 of 12 runs
+``twiddle.read_every_issue``       held open   survived
+``twiddle.held_never_set``         held open   survived
+``twiddle.held_kept_on_load``      cut short   survived
+``twiddle.capture_every_read``     other       survived
+``twiddle.compare_inverted``       cut short   killed, 12 of 12 runs
+``twiddle.compare_without_bit_7``  cut short   survived
+``twiddle.compare_without_bit_0``  cut short   killed, 10 of 12 runs
+``twiddle.enable_without_load``    cut short   killed, 12 of 12 runs
+``register.start_stuck_0``         cut short   killed, 12 of 12 runs
+``register.start_stuck_1``         held open   killed, 5 of 12 runs
+``register.pending_stuck_0``       cut short   killed, 11 of 12 runs
+``register.pending_stuck_1``       held open   survived
+``register.issue_stuck_0``         cut short   killed, 12 of 12 runs
+``register.issue_stuck_1``         held open   survived
+``register.address_stuck_0``       cut short   killed, 12 of 12 runs
+``register.address_stuck_1``       held open   survived
+``register.load_stuck_0``          cut short   killed, 12 of 12 runs
+``register.load_stuck_1``          held open   survived
+``register.allocate_stuck_0``      cut short   killed, 12 of 12 runs
+``register.allocate_stuck_1``      held open   killed, 12 of 12 runs
+``register.update_stuck_0``        cut short   killed, 12 of 12 runs
+``register.update_stuck_1``        held open   killed, 7 of 12 runs
+``register.count_without_reset``   cut short   killed, 1 of 12 runs
+``register.count_stuck_1``         held open   killed, 9 of 12 runs
+=================================  ==========  ======================
+
+Every mutant that cuts an SRAM enable short is killed by all twelve runs,
+and the wrapper's assertion fires in each. The two that cut the twiddle
+read short and survive the bench (``twiddle.held_kept_on_load`` and
+``twiddle.compare_without_bit_7``) are killed by ``make
+lp-twiddle-tests``, run again on the final patch: its three directed cases
+fail them, and the unchanged copy passes. The target itself exits with a
+failure while those two survive the bench, by design. The survivors that
+hold a gate open longer cost power, not function, with their reasons in the
+table file: the SRAM gates stuck open or opened by an address bit, the
+inverted test enable (``test_mode`` is low in every run), the twiddle read
+on every issue, and the issue, address and load gates stuck open, whose
+registers are read only behind a valid bit or an enable.
+``register.pending_stuck_1`` is not proved harmless, only seen to be, and
+``twiddle.capture_every_read`` reloads a word that the stopped macro clock
+holds.
+
+Sign-off of release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released layout of release 1.4.1 is that of ``make lp`` (run ``a2``,
+routed DEF ``513fa416...``). Its whole run (``lp141_whole``, folder
+``build/lp/signoff/grasse_prs_lp``, with ``--record``, three threads beside
+four other whole runs) gives **SIGNOFF PASS**, 29 checks passed, the goals
+of power and cell area among them, and ``frozen`` 4 of 4 against release
+1.1's DEF. Setup at SS is +60.7 ps, hold at FF +9.5 ps, power 63.96 mW,
+cell area 8,166.2 um², static drop 1.47% (10.3 mV), port skew 12.6 ps,
+50,968 placed cells. Coverage is 100% of lines (1,253) and 99.65% of
+branches (576 of 578), mutants 96.7% (29 of 30) and 100% of control
+(20 of 20), with mutant 9 of the result queue the survivor as before.
+Gate-level runs: 24 of 24 items. The run with the release bars (``lp141_release``, folder
+``build/lp/release/grasse_prs_lp``, on the committed record) is running.
+
+The own checks ran with ``GRADE=lp`` on the routed layout: scan shift
+through 16 chains of 631 to 632 flops (10,110 in all), the four-state reset
+check (control outputs known 200 cycles after reset), input hold on
+sign-off's parasitics (worst +8.9 ps, FF, no driver), clock gating (665
+gates, 92.0% of flops), the spare check and ``scripts/check_floorplan.py``
+at the routed stage (60 of 60). The first partial run of ``a2``
+(``--only`` the layout and timing checks, folder ``build/lp_checks/a2``)
+gave the same figures; its goals check could not read the bench figures,
+which a partial run does not make.
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+- a1 kept 68 hold cells at SRAM inputs although every SRAM met its goal
+  when its taps were chosen: setup repair moved the writers' clocks
+  afterwards, and the legaliser had placed ``u_acc``'s gate 24 um from its
+  pin.
+- The result queue property was first listed in ``design.json``. Sign-off's
+  design check then failed on every configuration ("the bench reaches
+  inside the design", at the bind), so the first whole runs were stopped
+  and the property runs as ``make queue-space`` instead (testbench notes,
+  Result queue property). Mutant 9 still survives sign-off's mutants
+  check.
