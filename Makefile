@@ -273,7 +273,7 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_LIBS_SS  = $(SLOW_CELLS) $(SRAM_LIBS)
 VIEWS_LIBS_TT  = $(subst _SS_,_TT_,$(SLOW_CELLS)) $(SRAM_LIBS)
 VIEWS_LIBS_FF  = $(FAST_CELLS) $(SRAM_LIBS)
-# The views are of the released layouts: the low-power layout (release 1.4)
+# The views are of the released layouts: the low-power layout (release 1.4.1)
 # at 1.0625 GHz and ECO 2 on the 1.2 GHz grade (release 1.3). The own checks
 # take FINAL_DIR, FINAL_RESULTS, CHECKS_DIR and SIGNOFF_NAME of the layout
 # that they judge, by default the 1.0.1 one, and with GRADE=1200 or lp those
@@ -301,7 +301,7 @@ SIGNOFF_NAME  ?= grasse_prs
 signoff_spef_dir = $(if $(1),$(shell cmp -s $(1)/layout/final.def $(2)/grasse_prs.def && echo $(1)/parasitics))
 VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(RELEASED_NAME)))
 VIEWS_SPEF_DIR = $(call signoff_spef_dir,$(VIEWS_SIGNOFF),$(RELEASED_DIR))
-# make views writes both released layouts' views: release 1.4 (the
+# make views writes both released layouts' views: release 1.4.1 (the
 # low-power layout) in build/lp/views and release 1.3 (ECO 2 on the 1.2 GHz
 # grade) in build/eco2/views.
 ifeq ($(GRADE),)
@@ -445,7 +445,7 @@ drc-windows: $(BUILD)/final/grasse_prs.def
 # build/g1200/signoff/grasse_prs_1200 for the 1.2 GHz grade.
 # All five layouts: release 1.0.1, ECO 1 on it (release 1.1), the 1.2 GHz
 # grade (release 1.2), ECO 2 on the grade (release 1.3) and the low-power
-# layout (release 1.4). Each whole run takes about an hour, most of it in the
+# layout (releases 1.4 and 1.4.1). Each whole run takes about an hour, most of it in the
 # gate-level runs, so the five go side by side, three threads each.
 SIGNOFF_JOBS ?= 3
 G1200_SIGNOFF = $(DESIGN_ROOT)/build/g1200/signoff
@@ -467,7 +467,7 @@ signoff: finish eco1 eco1-src grade1200 eco2 lp
 	$(LP_MAKE) own-checks
 	$(MAKE) views
 
-# The release bars on both released layouts, release 1.4 (the low-power
+# The release bars on both released layouts, release 1.4.1 (the low-power
 # layout) at 1.0625 GHz and release 1.3 (ECO 2 on the 1.2 GHz grade), after
 # make signoff
 release: lp grade1200 eco2
