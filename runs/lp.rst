@@ -574,8 +574,9 @@ cell area 8,166.2 um², static drop 1.47% (10.3 mV), port skew 12.6 ps,
 50,968 placed cells. Coverage is 100% of lines (1,253) and 99.65% of
 branches (576 of 578), mutants 96.7% (29 of 30) and 100% of control
 (20 of 20), with mutant 9 of the result queue the survivor as before.
-Gate-level runs: 24 of 24 items. The run with the release bars (``lp141_release``, folder
-``build/lp/release/grasse_prs_lp``, on the committed record) is running.
+Gate-level runs: 24 of 24 items. With the release bars (``lp141_release``, folder
+``build/lp/release/grasse_prs_lp``, on the committed record) it gives
+**SIGNOFF PASS**, 30 checks passed.
 
 The own checks ran with ``GRADE=lp`` on the routed layout: scan shift
 through 16 chains of 631 to 632 flops (10,110 in all), the four-state reset
