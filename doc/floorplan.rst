@@ -257,3 +257,63 @@ Open items
   the bank share follows the SRAM pin positions and does not change.
 - Whether global placement reads the net weights was not measured
   separately.
+
+Derivative grasse_prs_m64
+-------------------------
+
+The derivative keeps release 1.1's outline, pins, pin order, bank stacks,
+regions, slice columns, scan stitch and power grid. Each 256 x 128 RAM
+(16.72 x 84 um) becomes a stack of two ``fakeram_256x64`` halves
+(16.72 x 42 um each) at the same place, so the fourteen SRAMs cover the
+footprint's macro area of 5,618 um² as before (8 x 8.36 x 42 plus
+4 x 16.72 x 42 um). The macro script of the derivative
+(``flow/m64/macros.tcl``) places the banks as ``flow/floorplan/macros.tcl``
+does and the halves as below; the low-power layout's hooks, spares and
+settings stay (``flow/config_m64.mk``).
+
+=====================  ============================================  ==========================
+SRAM                   Place                                         Faces
+=====================  ============================================  ==========================
+twiddle low half       TW, flush south, west edge at D's east end    west, multipliers 1 and 2
+twiddle high half      on the low half, 0.192 um (four M4 tracks)    west, multiplier 3
+                       higher than abutment
+accumulator high half  north-east corner, pin centres on M4 tracks   west, tap power and peak
+accumulator low half   under the high half, 0.192 um below           west, tap power and peak
+                       abutment, pin centres on M4 tracks
+=====================  ============================================  ==========================
+
+- By the data flow: the twiddle halves face the multiplier columns of D
+  that they feed (the twiddle capture register sits between them and the
+  operand column), and both accumulator halves face P, where the
+  accumulation and the peak scan of their fields sit; the four fields of a
+  half reach its pins within P's height.
+- Channels and halos: the stack seam is 0.192 um, as at the bank stacks,
+  because abutted M4 pin and supply shapes of two macros broke the M4
+  spacing at every abutted seam (run r3); no row fits in it. Halos and
+  channels to the logic are those of release 1.1 (the halo of 4 um is the
+  flow's, the pins face open rows).
+- Pin access: a half has 139 signal pins on its west edge at a 0.288 um
+  pitch on M4, as the 256 x 128 RAM has (267), so the pin density at the
+  edge is unchanged. The accumulator stack's foot is snapped so that the
+  pin centres of both halves lie on the M4 tracks: the half height, 42 um,
+  and the seam, 0.192 um, are whole multiples of the 0.048 um M4 pitch.
+  The twiddle stack stands flush south as the 256 x 128 RAM did.
+- Pins on the footprint: the two RAMs had 534 signal pins and now have 556
+  (two more clock, enable and write pins each and eight more address pins
+  per RAM, 11 per RAM). The block's own ports are unchanged.
+- Power grid: the SRAM grid of ``flow/floorplan/pdn.tcl`` already puts
+  M5 straps over every SRAM master that the floorplan holds, crossing each
+  half's horizontal M4 supply rails and meeting the core's M6 straps. The
+  stack seam carries no strap.
+- IR drop: the stated power of the derivative's limits is 2.83 mW for each
+  ``fakeram_256x64`` against 4.5 mW for each 256 x 128 RAM of release
+  1.4.1, so 2.32 mW more is drawn at the two stacks (27.32 mW of stated SRAM
+  power against 25.0). Release 1.4.1 dropped 1.47% with its worst point at
+  a bank; the derivative's drop is expected below 1.7%, and the limit is 3%.
+- Clock gates: each of the fourteen gates is placed beside its SRAM's clock
+  pin (the top end of each half's west edge, so the twiddle low half's gate
+  stands at the stack's middle), its tap is moved up by the SRAM inputs'
+  worst hold, and the taps are checked again after setup repair, with the
+  hooks of release 1.4.1 unchanged.
+- The floorplan check of the derivative expects the fourteen SRAMs at these
+  places, R0, and each stack's seam of 0.192 um.

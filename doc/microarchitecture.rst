@@ -131,3 +131,93 @@ first-path pass, 32 reads, pipeline    37
 
 The bench takes ``latency_cycles`` as the time from the first accepted
 beat to ``res_valid`` less this number.
+
+Derivative grasse_prs_m64
+-------------------------
+
+The derivative ``grasse_prs_m64`` has the function of release 1.4.1
+(release 1.1's function with the power patch), bit for bit at the ports,
+for a memory library whose widest 256-deep word is 64 bits. Each
+256 x 128 RAM, the twiddle RAM ``u_twiddle`` and the accumulator RAM
+``u_acc``, is built from two ``fakeram_256x64`` halves; the eight
+``fakeram7_256x32`` banks stay. The block has fourteen SRAMs.
+
+Only the wrapper ``prs_sram_256x128`` changes (``eco/m64.patch``, applied to
+a copy of the low-power layout's patched RTL). Its ports are those of
+release 1.4.1, so no unit, no instance of the top and no pin register
+changes: the units already drive and capture the whole 128-bit word from
+registers, and the wrapper splits it.
+
+===========  ==================  ===================================  ===========================
+RAM          Half (instance)     Word bits held (word of the unit)     Fed by / feeds
+===========  ==================  ===================================  ===========================
+twiddle      ``u_macro_low``     63:0: w1 (31:0), w2 (63:32)           multipliers 1 and 2
+twiddle      ``u_macro_high``    127:64: w3 (95:64), 127:96 zero       multiplier 3
+accumulator  ``u_macro_low``     63:0: resource fields 0 to 3          taps 8k to 8k+3 of a group
+accumulator  ``u_macro_high``    127:64: resource fields 4 to 7        taps 8k+4 to 8k+7 of a group
+===========  ==================  ===================================  ===========================
+
+Bit ``b`` of a half is bit ``b`` of the word in the low half and bit
+``64 + b`` in the high half: the halves keep the word's order, so that every
+16-bit field and every 32-bit twiddle lies inside one half, and no field is
+cut at the seam.
+
+Chip enable and write mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fakeram_256x64`` has no bit write mask: a write writes the whole half.
+The wrapper therefore gives each half a chip enable and a write enable of
+its own (``enable_low``/``enable_high``, ``write_low``/``write_high``), which
+together are the per-half write mask, and a clock gate of its own opened by
+that half's chip enable. An access opens only the halves whose bits it
+needs. Worked through every access of the two RAMs, every access needs both:
+
+- Twiddle read: every issue's word feeds all three multipliers of the
+  radix-4 butterfly (w1, w2 from the low half, w3 from the high half).
+- Twiddle write (boot load, ``TW_INDEX`` commit): the commit writes the
+  whole triple from ``TW_DATA0..2``; the high half's bits 127:96 are
+  written with zeros, as in release 1.4.1, where they are never read.
+- Accumulator write: the write of a group carries all eight saturated sums
+  of the group at once (the first symbol writes without reading).
+- Accumulator read of the old word, and each word of the peak and
+  first-path passes: all eight fields are added or compared (the peak's
+  first stage pairs fields 2k and 2k+1, both in one half).
+
+So in the derivative both halves' enables equal the unit's enable and both
+write enables the unit's write; the split wires them apart so that each half
+has its own gate, and each half's enable is a place where a gate-enable
+mutant can cut an access short (testbench notes: gate-enable mutants). A
+half that opened alone would read or write a half word, and no access of the
+design asks for one.
+
+Clock gates
+~~~~~~~~~~~
+
+Each of the fourteen SRAMs has its own ``prs_clock_gate`` behind its own
+enable, and ``test_mode`` opens every one of them (scan shift runs with the
+gates open, as in release 1.4.1). The wrapper's both-edge assertion is kept
+for each half: an access seen at a rising edge must show a rising clock at
+that half's macro before the next falling edge. The two gates of one RAM
+take the same enable, so synthesis must keep them apart: the wrapper
+instantiates the gate cell twice and nothing merges instances of a cell.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+The units' pin registers are reset as before, so a core reset closes both
+halves of a RAM in the same cycle and neither half sees an access that the
+other misses. The SRAMs are not in the scan chains; in shift their clocks
+run and their inputs follow the shifting pin registers, as in release 1.4.1.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The 256 x 64 view has the 256 x 128 view's clock-to-output, setup, hold and
+pin loads, so no path of the units changes length; each data pin still has
+one driver and one load. Each clock pin still draws 1.345 pJ at each edge,
+so the split doubles the clock energy of the two RAMs: with release 1.4.1's
+duties (twiddle 61.5%, accumulator 4.2%) the second halves add about
+2 x 1.345 pJ x 1.0627 GHz x (0.615 + 0.042) = 1.9 mW of Liberty power, and
+the stated SRAM power rises from 2 x 4.5 to 4 x 2.83 mW (+2.32 mW). The
+derivative has no locked power goal; the measured figures are compared with
+release 1.4.1 in ``runs/m64.rst``.
