@@ -200,6 +200,78 @@ Findings
        or word 2 held fail every run. Kept out of ``design.json``, because
        sign-off's design check refuses a bench that reaches inside the
        design.
+   * - M64-R1
+     - serious
+     - The derivative's plan counted fourteen SRAMs; eight banks and two
+       pairs of halves are twelve. A floorplan check, gate table or gating
+       share built for fourteen fails on the plan's own layout, and "R0"
+       for all of them misstates the mirrored left bank stacks.
+     - Twelve SRAMs and twelve SRAM clock gates throughout; the check
+       expects eight banks as in release 1.1 and four halves, R0, in two
+       stacks with a 0.192 um seam.
+     - Floorplan check on the derivative's placed and routed DEF; a copy
+       with a half flipped and one with a half moved fail it; the
+       clock-gating check lists twelve SRAMs gated.
+   * - M64-R2
+     - moderate
+     - Pass 1 reads twiddle word 0 for all 256 butterflies and pass 2 only
+       four words, so a mutant that keeps one half's enable low after the
+       first read of such a run returns the right word, and no port
+       differs unless a twiddle load lands inside the run.
+     - Gate-enable mutants on each half's enable, with directed twiddle
+       cases that commit new words during pass 1 and pass 2.
+     - ``make m64-gate-mutants`` and ``make m64-twiddle-tests`` on the
+       derivative's copy: every mutant that cuts a half's enable short is
+       killed.
+   * - M64-R3
+     - moderate
+     - The plan placed the halves in words only, and the released
+       section's accumulator figure (y 42.048 um) could not be a foot.
+     - The four feet written into the floorplan notes from the frozen
+       core; the released figure corrected to the foot at y 40.464 um.
+     - Floorplan log and floorplan check of the derivative.
+   * - M64-R4
+     - minor
+     - Each address, enable and write pin register now drives two macros
+       42.192 um apart, and each half's hold tap is found from inputs it
+       shares with the other half; "no path changes length" did not hold.
+     - Stated in the plan; each half's inputs judged on its own tap.
+     - SRAM gate table of the sign-off run with setup and hold at the
+       inputs of each half; the five worst paths of the sign-off run.
+   * - M64-R5
+     - minor
+     - The IR estimate counted only the stated +2.32 mW and not the second
+       clock pin's +1.9 mW of Liberty power, and gave no share of the
+       3% limit.
+     - Both counted (about 4.2 mW), 1.5 to 1.6% expected, half of the
+       limit left to the modem's grid.
+     - Sign-off's static IR analysis of the routed derivative.
+   * - M64-R6
+     - minor
+     - The SRAM views are a single typical view used at SS and FF, so the
+       SRAM timing, power and IR figures of the plan are estimates and
+       were not marked so.
+     - Marked in the plan and in the derivative's run record.
+     - The derivative's run record and integration notes.
+   * - M64-R7
+     - minor
+     - The specification says ``scan_en`` opens every gate but the AXI
+       one in shift, while the SRAM gates take ``test_mode``; in shift
+       every SRAM reads and writes at random and its contents are lost,
+       which no document said.
+     - Plan states the SRAM gates' test enable and the loss of SRAM
+       contents across a scan test; firmware reloads the twiddles.
+     - Scan shift through all 16 chains on the derivative's netlist with
+       ``test_mode`` and ``scan_en`` high.
+   * - M64-R8
+     - minor
+     - The plan named ``TW_INDEX`` as the twiddle commit and called the
+       accumulator's fields resource fields; a ``TW_DATA2`` write commits,
+       and the fields are eight taps of one context's window, which read
+       literally suggests one-half accesses.
+     - Names corrected in the plan.
+     - Release 1.1's bench on the derivative's copy (``registers`` and the
+       twiddle load in ``workload``), unchanged.
 
 Status
 ------
@@ -249,3 +321,8 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
   bench on a flat copy of the RTL in which the queue has no module and
   ``space`` no net. ``make queue-space-proof`` proves that no port and
   neither of the scheduler's comparisons can show that mutant.
+- M64-R1 to M64-R8: the derivative's plan was read against the statement of
+  work and its own kit views by a reading that took no part in writing it,
+  which worked the eight cases of the table through it. The plan was fixed
+  as the rows say before the memory patch was written. Each row stays open
+  until its test or run passes (derivative run record, runs/m64.rst).

@@ -81,7 +81,7 @@ Macros
 - The twiddle RAM stands flush south at the east side of D with its pins
   facing west into the multiplier columns. The accumulator RAM fills the
   north-east corner with its pins facing west into P. Its foot is set so that
-  its pin centres lie on the M4 tracks (y 42.048 um in the frozen core),
+  its pin centres lie on the M4 tracks (foot at y 40.464 um of the die),
   because 267 of its pins had no access point off the tracks (run r1). The
   sliver of 0.04 um above it holds no row.
 - Macros are never rotated. Any orientation other than R0 or MY is an error.
@@ -264,7 +264,7 @@ Derivative grasse_prs_m64
 The derivative keeps release 1.1's outline, pins, pin order, bank stacks,
 regions, slice columns, scan stitch and power grid. Each 256 x 128 RAM
 (16.72 x 84 um) becomes a stack of two ``fakeram_256x64`` halves
-(16.72 x 42 um each) at the same place, so the fourteen SRAMs cover the
+(16.72 x 42 um each) at the same place, so the twelve SRAMs cover the
 footprint's macro area of 5,618 um² as before (8 x 8.36 x 42 plus
 4 x 16.72 x 42 um). The macro script of the derivative
 (``flow/m64/macros.tcl``) places the banks as ``flow/floorplan/macros.tcl``
@@ -308,12 +308,23 @@ accumulator low half   under the high half, 0.192 um below           west, tap p
 - IR drop: the stated power of the derivative's limits is 2.83 mW for each
   ``fakeram_256x64`` against 4.5 mW for each 256 x 128 RAM of release
   1.4.1, so 2.32 mW more is drawn at the two stacks (27.32 mW of stated SRAM
-  power against 25.0). Release 1.4.1 dropped 1.47% with its worst point at
-  a bank; the derivative's drop is expected below 1.7%, and the limit is 3%.
-- Clock gates: each of the fourteen gates is placed beside its SRAM's clock
+  power against 25.0), and the second clock pin of each RAM adds about
+  1.9 mW of Liberty power (microarchitecture notes, Timing and power): about
+  4.2 mW in all, 6.6% of release 1.4.1's 63.96 mW. Release 1.4.1 dropped
+  1.47% with its worst point at a bank; scaled by the power the derivative's
+  drop is expected at 1.5 to 1.6%, half of the specification's 3%, which
+  leaves the modem's grid the other half down to the macro's edge.
+- Clock gates: each of the twelve gates is placed beside its SRAM's clock
   pin (the top end of each half's west edge, so the twiddle low half's gate
   stands at the stack's middle), its tap is moved up by the SRAM inputs'
   worst hold, and the taps are checked again after setup repair, with the
   hooks of release 1.4.1 unchanged.
-- The floorplan check of the derivative expects the fourteen SRAMs at these
-  places, R0, and each stack's seam of 0.192 um.
+- Feet on the frozen outline (die coordinates): twiddle low half at
+  (138.726, 4.320) um, high half at (138.726, 46.512), accumulator low half
+  at (185.004, 40.272), high half at (185.004, 82.464), whose top leaves a
+  0.006 um sliver under the core's top edge. Rows above the twiddle stack:
+  35.958 um; below the accumulator stack: 35.952 um; both at least 14 um.
+- The floorplan check of the derivative expects eight banks as in release
+  1.1 (left stacks MY, right stacks R0) and four halves, R0, in two stacks
+  with a seam of 0.192 um: the twiddle stack flush south east of the banks
+  and the accumulator stack in the north-east corner.

@@ -140,7 +140,9 @@ The derivative ``grasse_prs_m64`` has the function of release 1.4.1
 for a memory library whose widest 256-deep word is 64 bits. Each
 256 x 128 RAM, the twiddle RAM ``u_twiddle`` and the accumulator RAM
 ``u_acc``, is built from two ``fakeram_256x64`` halves; the eight
-``fakeram7_256x32`` banks stay. The block has fourteen SRAMs.
+``fakeram7_256x32`` banks stay. The block has twelve SRAMs: the eight banks
+and two pairs of halves (the derivative's statement of work counts
+fourteen; eight and four are twelve).
 
 Only the wrapper ``prs_sram_256x128`` changes (``eco/m64.patch``, applied to
 a copy of the low-power layout's patched RTL). Its ports are those of
@@ -153,8 +155,8 @@ RAM          Half (instance)     Word bits held (word of the unit)     Fed by / 
 ===========  ==================  ===================================  ===========================
 twiddle      ``u_macro_low``     63:0: w1 (31:0), w2 (63:32)           multipliers 1 and 2
 twiddle      ``u_macro_high``    127:64: w3 (95:64), 127:96 zero       multiplier 3
-accumulator  ``u_macro_low``     63:0: resource fields 0 to 3          taps 8k to 8k+3 of a group
-accumulator  ``u_macro_high``    127:64: resource fields 4 to 7        taps 8k+4 to 8k+7 of a group
+accumulator  ``u_macro_low``     63:0: tap fields 0 to 3               taps 8k to 8k+3 of a group
+accumulator  ``u_macro_high``    127:64: tap fields 4 to 7             taps 8k+4 to 8k+7 of a group
 ===========  ==================  ===================================  ===========================
 
 Bit ``b`` of a half is bit ``b`` of the word in the low half and bit
@@ -174,8 +176,8 @@ needs. Worked through every access of the two RAMs, every access needs both:
 
 - Twiddle read: every issue's word feeds all three multipliers of the
   radix-4 butterfly (w1, w2 from the low half, w3 from the high half).
-- Twiddle write (boot load, ``TW_INDEX`` commit): the commit writes the
-  whole triple from ``TW_DATA0..2``; the high half's bits 127:96 are
+- Twiddle write (boot load; a ``TW_DATA2`` write commits word ``TW_INDEX``):
+  the commit writes the whole triple ``{TW_DATA2, TW_DATA1, TW_DATA0}``; the high half's bits 127:96 are
   written with zeros, as in release 1.4.1, where they are never read.
 - Accumulator write: the write of a group carries all eight saturated sums
   of the group at once (the first symbol writes without reading).
@@ -193,13 +195,17 @@ design asks for one.
 Clock gates
 ~~~~~~~~~~~
 
-Each of the fourteen SRAMs has its own ``prs_clock_gate`` behind its own
-enable, and ``test_mode`` opens every one of them (scan shift runs with the
-gates open, as in release 1.4.1). The wrapper's both-edge assertion is kept
+Each of the twelve SRAMs has its own ``prs_clock_gate`` behind its own
+enable, and ``test_mode`` opens every one of them, as in release 1.4.1. The
+specification (Clocks) says that ``scan_en`` holds every gate but the AXI
+one open in shift; the SRAM gates added by the power patch take
+``test_mode`` instead, and in the shift mode both are high, so every SRAM is
+clocked in every shift cycle. The wrapper's both-edge assertion is kept
 for each half: an access seen at a rising edge must show a rising clock at
 that half's macro before the next falling edge. The two gates of one RAM
-take the same enable, so synthesis must keep them apart: the wrapper
-instantiates the gate cell twice and nothing merges instances of a cell.
+take the same enable; the wrapper instantiates the gate cell twice, and the
+synthesized netlist keeps four gates for the four halves, each driving one
+clock pin (``u_twiddle.u_clock_gate_low.u_icg`` and its like).
 
 Reset and scan
 ~~~~~~~~~~~~~~
@@ -207,14 +213,21 @@ Reset and scan
 The units' pin registers are reset as before, so a core reset closes both
 halves of a RAM in the same cycle and neither half sees an access that the
 other misses. The SRAMs are not in the scan chains; in shift their clocks
-run and their inputs follow the shifting pin registers, as in release 1.4.1.
+run and their inputs follow the shifting pin registers, so they read and
+write at random and the twiddle and accumulator contents are lost across a
+scan test, as in release 1.4.1: firmware loads the twiddles again after one.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
 
 The 256 x 64 view has the 256 x 128 view's clock-to-output, setup, hold and
-pin loads, so no path of the units changes length; each data pin still has
-one driver and one load. Each clock pin still draws 1.345 pJ at each edge,
+pin loads; both are a single typical view that the flow and sign-off use at
+every corner, so SRAM timing and power at SS and FF are estimates. Each
+data pin still has one driver and one load, but each address, enable and
+write pin register of a RAM now drives two macros whose pins stand 42.192 um
+apart, and each half's hold is judged on its own tap, from inputs that it
+shares with the other half. The sign-off run's SRAM gate table lists setup
+and hold at the inputs of each half. Each clock pin still draws 1.345 pJ at each edge,
 so the split doubles the clock energy of the two RAMs: with release 1.4.1's
 duties (twiddle 61.5%, accumulator 4.2%) the second halves add about
 2 x 1.345 pJ x 1.0627 GHz x (0.615 + 0.042) = 1.9 mW of Liberty power, and
