@@ -27,6 +27,20 @@ SIGNOFF_NAME  := grasse_prs_lp
 # Clock gates from four bits up: below the break-even of runs/lp.rst
 SYNTH_GATE_MIN_BITS := 4
 XCHECK_DESIGN := build/lp/src/design.json
+else ifeq ($(GRADE),m64)
+M64_BUILD   ?= build/m64
+BUILD       := $(DESIGN_ROOT)/$(M64_BUILD)
+DESIGN_JSON := build/m64/src/design.json
+FUNC_SDC    := constraints/func.sdc
+FLOW_CONFIG := flow/config_m64.mk
+GRADE_CONFIG_FILES := flow/config_lp.mk
+GRADE_FLOORPLAN_FILES := flow/m64/macros.tcl
+GRADE_PLACE_HOOKS := flow/hooks/post_global_place_lp.tcl flow/hooks/spares.tcl
+GRADE_CTS_HOOKS   := flow/hooks/pre_cts_lp.tcl flow/hooks/post_cts_lp.tcl
+SIGNOFF_NAME  := grasse_prs_m64
+SYNTH_GATE_MIN_BITS := 4
+XCHECK_DESIGN := build/m64/src/design.json
+WIDE_SRAM   := fakeram_256x64
 else
 BUILD       := $(DESIGN_ROOT)/build/flow
 DESIGN_JSON := design.json
@@ -34,7 +48,7 @@ FUNC_SDC    := constraints/func.sdc
 FLOW_CONFIG := flow/config.mk
 GRADE_PLACE_HOOKS :=
 endif
-FLOW_CONFIG_FILES := $(sort flow/config.mk $(FLOW_CONFIG))
+FLOW_CONFIG_FILES := $(sort flow/config.mk $(FLOW_CONFIG) $(GRADE_CONFIG_FILES))
 STAMPS      := $(BUILD)/stamps
 TOOLS_DIR   := $(DESIGN_ROOT)/tools
 
@@ -62,7 +76,10 @@ KIT_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_CELLS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                 OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
                 $(KIT_LIBS)/asap7sc7p5t_$(group)))
-SRAM_LIBS  := $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram_256x128.lib
+# The twiddle and accumulator RAMs: one 256 x 128 SRAM each, or two 256 x 64
+# in the derivative grasse_prs_m64
+WIDE_SRAM  ?= fakeram_256x128
+SRAM_LIBS  := $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/$(WIDE_SRAM).lib
 FAST_CELLS := $(subst _SS_,_FF_,$(SLOW_CELLS))
 
 # Flops stay DFFHQN, which have a scan twin, and the scan flops may be sized.
@@ -129,7 +146,7 @@ synth: $(BUILD)/synth/grasse_prs.v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(BUILD)/synth/grasse_prs.v $(FUNC_SDC) $(FLOW_CONFIG_FILES) flow/hooks/post_floorplan.tcl \
-  $(wildcard $(FLOORPLAN_DIR)/*.tcl) $(ORFS_TOOL_FILES)
+  $(wildcard $(FLOORPLAN_DIR)/*.tcl) $(ORFS_TOOL_FILES) $(GRADE_FLOORPLAN_FILES)
 $(STAMPS)/floorplan.sum: $(BUILD)/synth/grasse_prs.v FORCE
 	$(call checksum,$@,$(FLOORPLAN_INPUTS),$(LAYOUT_DONT_USE) $(OPENROAD_EXE))
 
@@ -434,7 +451,7 @@ DRC_JOBS ?= 6
 drc-windows: $(BUILD)/final/grasse_prs.def
 	rm -rf $(BUILD)/drc && mkdir -p $(BUILD)/drc
 	$(PYTHON) scripts/drc_clips.py --gds $(BUILD)/final/grasse_prs.gds --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-	  --def $(BUILD)/final/grasse_prs.def --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef) \
+	  --def $(BUILD)/final/grasse_prs.def --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef $(WIDE_SRAM).lef) \
 	  --runs $(DRC_RUNS) --out $(BUILD)/drc --jobs $(DRC_JOBS) --wide ACTIVE.LUP.1=31 > $(BUILD)/drc/windows.txt \
 	  || { cat $(BUILD)/drc/windows.txt; exit 1; }
 	@cat $(BUILD)/drc/windows.txt
@@ -568,7 +585,7 @@ check-faults: $(BUILD)/place/grasse_prs.def
 # The router draws no pictures, so OpenROAD draws them from each stage's DEF.
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_256x32.lef $(PLATFORM_LEF)/fakeram_256x128.lef
+  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_256x32.lef $(PLATFORM_LEF)/$(WIDE_SRAM).lef
 images:
 	@for stage in floorplan place cts route final; do \
 	  if [ -f $(BUILD)/$$stage/grasse_prs.def ]; then \
@@ -607,3 +624,4 @@ include tb/queue_space.mk
 endif
 include flow/grade1200.mk
 include flow/lp.mk
+include flow/m64.mk
