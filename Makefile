@@ -305,6 +305,11 @@ RELEASED_DIR     = $(BUILD)/final
 RELEASED_RESULTS = $(ORFS_RESULTS)
 RELEASED_CONFIG  = signoff/grasse_prs_lp.toml
 RELEASED_NAME    = grasse_prs_lp
+else ifeq ($(GRADE),m64)
+RELEASED_DIR     = $(BUILD)/final
+RELEASED_RESULTS = $(ORFS_RESULTS)
+RELEASED_CONFIG  = signoff/grasse_prs_m64.toml
+RELEASED_NAME    = grasse_prs_m64
 else
 RELEASED_DIR     = $(DESIGN_ROOT)/build/eco1/final
 RELEASED_RESULTS = $(BUILD)/orfs/results/asap7/grasse_prs/eco1
@@ -318,12 +323,14 @@ SIGNOFF_NAME  ?= grasse_prs
 signoff_spef_dir = $(if $(1),$(shell cmp -s $(1)/layout/final.def $(2)/grasse_prs.def && echo $(1)/parasitics))
 VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(RELEASED_NAME)))
 VIEWS_SPEF_DIR = $(call signoff_spef_dir,$(VIEWS_SIGNOFF),$(RELEASED_DIR))
-# make views writes both released layouts' views: release 1.4.1 (the
-# low-power layout) in build/lp/views and release 1.3 (ECO 2 on the 1.2 GHz
-# grade) in build/eco2/views.
+# make views writes the released layouts' views: release 1.4.1 (the
+# low-power layout) in build/lp/views, release 1.3 (ECO 2 on the 1.2 GHz
+# grade) in build/eco2/views and release 1.5 (the derivative grasse_prs_m64)
+# in build/m64/views.
 ifeq ($(GRADE),)
-views: lp grade1200 eco2
+views: lp grade1200 eco2 m64
 	$(LP_MAKE) released-views
+	$(M64_MAKE) released-views
 	$(G1200_MAKE) released-views
 endif
 
@@ -460,43 +467,51 @@ drc-windows: $(BUILD)/final/grasse_prs.def
 # The views and the input-hold check read sign-off's parasitics from its
 # folder: build/flow/signoff/NAME for the 1.0625 GHz layouts and
 # build/g1200/signoff/grasse_prs_1200 for the 1.2 GHz grade.
-# All five layouts: release 1.0.1, ECO 1 on it (release 1.1), the 1.2 GHz
-# grade (release 1.2), ECO 2 on the grade (release 1.3) and the low-power
-# layout (releases 1.4 and 1.4.1). Each whole run takes about an hour, most of it in the
-# gate-level runs, so the five go side by side, three threads each.
+# All six layouts: release 1.0.1, ECO 1 on it (release 1.1), the 1.2 GHz
+# grade (release 1.2), ECO 2 on the grade (release 1.3), the low-power
+# layout (releases 1.4 and 1.4.1) and the derivative grasse_prs_m64
+# (release 1.5). Each whole run takes one to two and a half hours, most of
+# it in the gate-level runs, so the six go side by side, three threads each.
 SIGNOFF_JOBS ?= 3
 G1200_SIGNOFF = $(DESIGN_ROOT)/build/g1200/signoff
 LP_SIGNOFF    = $(DESIGN_ROOT)/build/lp/signoff
-signoff: finish eco1 eco1-src grade1200 eco2 lp
-	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF) $(LP_SIGNOFF)
+M64_SIGNOFF   = $(DESIGN_ROOT)/build/m64/signoff
+signoff: finish eco1 eco1-src grade1200 eco2 lp m64
+	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF) $(LP_SIGNOFF) $(M64_SIGNOFF)
 	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs > $(BUILD)/signoff_grasse_prs.log 2>&1 & base=$$!; \
 	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs_eco1 > $(BUILD)/signoff_grasse_prs_eco1.log 2>&1 & eco=$$!; \
 	signoff run signoff/grasse_prs_1200.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200 > $(G1200_SIGNOFF)/grasse_prs_1200.log 2>&1 & grade=$$!; \
 	signoff run signoff/grasse_prs_1200_eco2.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200_eco2 > $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log 2>&1 & eco2=$$!; \
 	signoff run signoff/grasse_prs_lp.toml -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF)/grasse_prs_lp > $(LP_SIGNOFF)/grasse_prs_lp.log 2>&1 & low=$$!; \
+	signoff run signoff/grasse_prs_m64.toml -j $(SIGNOFF_JOBS) --out $(M64_SIGNOFF)/grasse_prs_m64 > $(M64_SIGNOFF)/grasse_prs_m64.log 2>&1 & m64=$$!; \
 	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$eco2 || status=1; wait $$low || status=1; \
+	wait $$m64 || status=1; \
 	tail -3 $(BUILD)/signoff_grasse_prs.log $(BUILD)/signoff_grasse_prs_eco1.log $(G1200_SIGNOFF)/grasse_prs_1200.log \
-	  $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log $(LP_SIGNOFF)/grasse_prs_lp.log; exit $$status
+	  $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log $(LP_SIGNOFF)/grasse_prs_lp.log $(M64_SIGNOFF)/grasse_prs_m64.log; exit $$status
 	$(MAKE) own-checks
 	$(MAKE) eco1-own-checks
 	$(G1200_MAKE) own-checks
 	$(MAKE) eco2-own-checks
 	$(LP_MAKE) own-checks
+	$(M64_MAKE) own-checks
 	$(MAKE) views
 
-# The release bars on both released layouts, release 1.4.1 (the low-power
-# layout) at 1.0625 GHz and release 1.3 (ECO 2 on the 1.2 GHz grade), after
-# make signoff
-release: lp grade1200 eco2
-	mkdir -p $(BUILD)/release $(DESIGN_ROOT)/build/lp/release
+# The release bars on the three released layouts, release 1.4.1 (the
+# low-power layout) at 1.0625 GHz, release 1.3 (ECO 2 on the 1.2 GHz grade)
+# and release 1.5 (the derivative grasse_prs_m64), after make signoff
+release: lp grade1200 eco2 m64
+	mkdir -p $(BUILD)/release $(DESIGN_ROOT)/build/lp/release $(DESIGN_ROOT)/build/m64/release
 	signoff run signoff/grasse_prs_lp.toml -j $(SIGNOFF_JOBS) --release --out $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp \
 	  > $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log 2>&1 & eco=$$!; \
 	signoff run signoff/grasse_prs_1200_eco2.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_1200_eco2 \
 	  > $(BUILD)/release_grasse_prs_1200_eco2.log 2>&1 & eco2=$$!; \
-	status=0; wait $$eco || status=1; wait $$eco2 || status=1; \
-	tail -3 $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log $(BUILD)/release_grasse_prs_1200_eco2.log; exit $$status
+	signoff run signoff/grasse_prs_m64.toml -j $(SIGNOFF_JOBS) --release --out $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64 \
+	  > $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64.log 2>&1 & m64=$$!; \
+	status=0; wait $$eco || status=1; wait $$eco2 || status=1; wait $$m64 || status=1; \
+	tail -3 $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log $(BUILD)/release_grasse_prs_1200_eco2.log \
+	  $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64.log; exit $$status
 
-EARLY_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,$(if $(filter lp,$(GRADE)),signoff/grasse_prs_lp.toml,signoff/grasse_prs.toml))
+EARLY_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,$(if $(filter lp m64,$(GRADE)),signoff/$(SIGNOFF_NAME).toml,signoff/grasse_prs.toml))
 early: place
 	signoff run $(EARLY_CONFIG) --early $(BUILD)/place/grasse_prs.def
 
@@ -526,7 +541,15 @@ own-checks: finish
 	$(MAKE) xcheck
 	$(MAKE) input-hold
 	$(MAKE) clock-gating
-	$(if $(filter 1200 lp,$(GRADE)),$(MAKE) spares)
+	$(if $(filter 1200 lp m64,$(GRADE)),$(MAKE) spares)
+	$(if $(filter m64,$(GRADE)),$(MAKE) floorplan-check)
+
+# Floorplan and scan check of the routed layout (scripts/check_floorplan.py)
+floorplan-check: $(FINAL_DIR)/grasse_prs.def
+	mkdir -p $(CHECKS_DIR)/floorplan_check
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/grasse_prs.def --config $(FLOW_CONFIG) \
+	  --slices $(BUILD)/orfs/reports/asap7/grasse_prs/base/slices.rpt --stage routed \
+	  > $(CHECKS_DIR)/floorplan_check/report.txt; status=$$?; tail -1 $(CHECKS_DIR)/floorplan_check/report.txt; exit $$status
 
 # Where the spare cells of the 1.2 GHz grade are, and that each cluster is
 # whole, placed and tied (flow/spare_report.py)

@@ -22,6 +22,9 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_ONLY_LAYERS = ["M8", "M9"]
 BANK_MASTER = "fakeram7_256x32"
 WIDE_MASTER = "fakeram_256x128"
+# The derivative grasse_prs_m64 stacks two of these where each wide RAM stood
+HALF_MASTER = "fakeram_256x64"
+STACK_SEAM_UM = 0.192
 TOLERANCE_UM = 0.01
 
 EDGES = [
@@ -262,15 +265,44 @@ def check_outline(report, design, sizes, core):
 def macro_groups(design):
     banks = {name: c for name, c in design["components"].items() if c["master"] == BANK_MASTER}
     wide = {name: c for name, c in design["components"].items() if c["master"] == WIDE_MASTER}
-    return banks, wide
+    halves = {name: c for name, c in design["components"].items() if c["master"] == HALF_MASTER}
+    return banks, wide, halves
+
+
+def check_half_stacks(report, macros, boxes, halves, bank_east, core, sliver):
+    # Each wide RAM is a stack of a low and a high half, the high one on top,
+    # one seam of four M4 tracks apart, both R0
+    x0, y0, x1, y1 = core
+    for ram, key in (("twiddle", "tw"), ("accumulator", "acc")):
+        names = {half: [name for name in halves if key in name.lower() and f"_{half}" in name.lower()]
+                 for half in ("low", "high")}
+        if len(names["low"]) != 1 or len(names["high"]) != 1:
+            report.item(False, f"macros/{ram}", f"halves {names}")
+            continue
+        low, high = boxes[names["low"][0]], boxes[names["high"][0]]
+        seam = high[1] - low[3]
+        orients = {macros[names[half][0]]["orient"] for half in ("low", "high")}
+        report.item(abs(low[0] - high[0]) < TOLERANCE_UM and abs(seam - STACK_SEAM_UM) < TOLERANCE_UM and orients == {"N"},
+                    f"macros/{ram}/stack", f"low at ({low[0] - x0:.2f}, {low[1] - y0:.2f}), high at "
+                    f"({high[0] - x0:.2f}, {high[1] - y0:.2f}) um, seam {seam:.3f} um, {sorted(orients)}")
+        if ram == "twiddle":
+            report.item(abs(low[1] - y0) < TOLERANCE_UM and low[0] > bank_east, "macros/twiddle",
+                        f"stack foot at ({low[0] - x0:.2f}, {low[1] - y0:.2f}) um, east of the banks at {bank_east - x0:.2f}")
+        else:
+            report.item(abs(high[2] - x1) < 0.06 and -TOLERANCE_UM < y1 - high[3] < sliver, "macros/accumulator",
+                        f"upper right at ({high[2] - x0:.2f}, {high[3] - y0:.2f}) um of ({x1 - x0:.2f}, {y1 - y0:.2f})")
 
 
 def check_macros(report, design, sizes, core):
     x0, y0, x1, y1 = core
-    banks, wide = macro_groups(design)
-    report.item(len(banks) == 8 and len(wide) == 2, "macros/count",
-                f"{len(banks)} of {BANK_MASTER}, {len(wide)} of {WIDE_MASTER}")
-    macros = dict(banks, **wide)
+    banks, wide, halves = macro_groups(design)
+    if halves:
+        report.item(len(banks) == 8 and len(halves) == 4 and not wide, "macros/count",
+                    f"{len(banks)} of {BANK_MASTER}, {len(halves)} of {HALF_MASTER}, {len(wide)} of {WIDE_MASTER}")
+    else:
+        report.item(len(banks) == 8 and len(wide) == 2, "macros/count",
+                    f"{len(banks)} of {BANK_MASTER}, {len(wide)} of {WIDE_MASTER}")
+    macros = dict(banks, **wide, **halves)
     boxes = {}
     for name, component in macros.items():
         if component["status"] != "FIXED":
@@ -301,13 +333,18 @@ def check_macros(report, design, sizes, core):
             report.item(left_orients == {"FN"} and right_orients == {"N"} and abs(channel - CHANNEL_UM) < 0.06,
                         f"macros/channel@{left:.2f}",
                         f"{channel:.3f} um, left {sorted(left_orients)}, right {sorted(right_orients)}")
+    bank_east = max(boxes[name][2] for name in banks)
+    sliver = rows_height(design)
+    if halves:
+        check_half_stacks(report, macros, boxes, halves, bank_east, core, sliver)
+        check_keepouts(report, design, sizes, core, macros, boxes, sliver)
+        return
     twiddle = [name for name in wide if "tw" in name.lower()]
     accumulator = [name for name in wide if "acc" in name.lower()]
     if len(twiddle) != 1 or len(accumulator) != 1:
         report.item(False, "macros/wide", f"twiddle {twiddle}, accumulator {accumulator}")
         return
     box = boxes[twiddle[0]]
-    bank_east = max(boxes[name][2] for name in banks)
     report.item(abs(box[1] - y0) < TOLERANCE_UM and box[0] > bank_east and macros[twiddle[0]]["orient"] == "N",
                 "macros/twiddle", f"at ({box[0] - x0:.2f}, {box[1] - y0:.2f}) um, {macros[twiddle[0]]['orient']}")
     box = boxes[accumulator[0]]
@@ -317,7 +354,12 @@ def check_macros(report, design, sizes, core):
                 macros[accumulator[0]]["orient"] == "N",
                 "macros/accumulator", f"upper right at ({box[2] - x0:.2f}, {box[3] - y0:.2f}) um of "
                 f"({x1 - x0:.2f}, {y1 - y0:.2f})")
+    check_keepouts(report, design, sizes, core, macros, boxes, sliver)
+
+
+def check_keepouts(report, design, sizes, core, macros, boxes, sliver):
     # Keep-outs: rows above a macro are flush or at least 14 um deep, and no cell overlaps a macro
+    x0, y0, x1, y1 = core
     for name, box in boxes.items():
         above = y1 - box[3]
         for other, other_box in boxes.items():
