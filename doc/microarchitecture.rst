@@ -188,7 +188,7 @@ needs. Worked through every access of the two RAMs, every access needs both:
 So in the derivative both halves' enables equal the unit's enable and both
 write enables the unit's write; the split wires them apart so that each half
 has its own gate, and each half's enable is a place where a gate-enable
-mutant can cut an access short (testbench notes: gate-enable mutants). A
+mutant can cut an access short (derivative run record, Gate-enable mutants). A
 half that opened alone would read or write a half word, and no access of the
 design asks for one.
 

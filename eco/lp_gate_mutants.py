@@ -43,6 +43,32 @@ WRAPPER_MUTANTS = [
     ("pin_address_0", GATE_PIN, ".enable      (gate_enable & address[0]),", CUT, ""),
 ]
 
+# In the derivative grasse_prs_m64 the wide wrapper is two 256 x 64 halves,
+# each with its own enable (which is also its ce_in), write and clock gate.
+# The wrapper mutants then change one half alone.
+HALVES = ("low", "high")
+HALF_READS = ("power, not function: the half reads at every edge, and the units take read data only after "
+              "their own access")
+HALF_MUTANTS = [
+    ("enable_stuck_0", "enable", "1'b0", CUT, ""),
+    ("enable_stuck_1", "enable", "1'b1", HELD, HALF_READS),
+    ("enable_and_address_0", "enable", "enable & address[0]", CUT, ""),
+    ("enable_and_address_7", "enable", "enable & address[7]", CUT, ""),
+    ("enable_reads_only", "enable", "enable & !write", CUT, ""),
+    ("enable_writes_only", "enable", "enable & write", CUT, ""),
+    ("enable_or_write", "enable", "enable | write", HELD, "no change at all: write is never set without enable"),
+    ("enable_or_address_0", "enable", "enable | address[0]", HELD, HALF_READS),
+    ("gate_stuck_0", "gate", "1'b0", CUT, ""),
+    ("gate_stuck_1", "gate", "1'b1", HELD, POWER_ONLY),
+    ("gate_address_0", "gate", "enable_{half} & address[0]", CUT, ""),
+    ("gate_test_inverted", "test", "!test_enable", HELD,
+     "power, not function: test_mode is low in every run, so the gate is always open"),
+    ("write_stuck_0", "write", "1'b0", CUT, ""),
+    ("write_stuck_1", "write", "1'b1", OTHER, ""),
+    ("write_inverted", "write", "!write", CUT, ""),
+    ("write_and_address_0", "write", "write & address[0]", CUT, ""),
+]
+
 CTRL = "rtl/prs_ifft_ctrl.sv"
 TWIDDLE_READ = "assign twiddle_read = issue && !(twiddle_held_q && issue_twiddle == twiddle_address_q);"
 CTRL_MUTANTS = [
@@ -93,9 +119,34 @@ def mutant(name, path, text, replacement, kind, reason, label=None):
                 label=label or replacement)
 
 
-def mutant_list():
+def half_mutant(wrapper, path, half, name, target, value, kind, reason):
+    value = value.format(half=half)
+    if target in ("enable", "write"):
+        signal = f"{target}_{half}".ljust(11)
+        text = f"assign {signal} = {target};"
+        return mutant(f"{wrapper}.{half}.{name}", path, text, f"assign {signal} = {value};", kind, reason)
+    gate = f"u_clock_gate_{half} (\n    .clk         (clk),\n    .enable      (enable_{half}),\n"
+    if target == "gate":
+        return mutant(f"{wrapper}.{half}.{name}", path, gate, gate.replace(f"(enable_{half})", f"({value})"),
+                      kind, reason, f"u_clock_gate_{half} .enable ({value})")
+    text = gate + "    .test_enable (test_enable),"
+    return mutant(f"{wrapper}.{half}.{name}", path, text, text.replace("(test_enable)", f"({value})"),
+                  kind, reason, f"u_clock_gate_{half} .test_enable ({value})")
+
+
+def split_halves(source):
+    text = (source / "rtl/prs_sram_256x128.sv").read_text()
+    return "u_macro_low" in text and "u_macro_high" in text
+
+
+def mutant_list(split=False):
     mutants = [mutant("none", None, "", "", "", "")]
     for wrapper, path in WRAPPERS:
+        if split and wrapper == "wide":
+            for half in HALVES:
+                for fields in HALF_MUTANTS:
+                    mutants.append(half_mutant(wrapper, path, half, *fields))
+            continue
         for name, text, replacement, kind, reason in WRAPPER_MUTANTS:
             mutants.append(mutant(f"{wrapper}.{name}", path, text, replacement, kind, reason))
     for fields in CTRL_MUTANTS:
@@ -115,10 +166,11 @@ def mutant_list():
 
 
 # COPIES
-ASSERTION = re.compile(r"^\s*gate_open_on_access:.*\n", re.M)
+# One assertion for each clock gate of a wrapper
+ASSERTION = re.compile(r"^\s*gate_open_on_access\w*:.*\n", re.M)
 
 
-def make_copy(source, copy, change, without_assertion):
+def make_copy(source, copy, change, without_assertion, macros=None):
     shutil.rmtree(copy, ignore_errors=True)
     copy.mkdir(parents=True)
     for part in ("rtl", "model", "tb", "tests"):
@@ -135,15 +187,21 @@ def make_copy(source, copy, change, without_assertion):
     if without_assertion:
         for _, wrapper in WRAPPERS:
             path = copy / wrapper
-            text, removed = ASSERTION.subn("", path.read_text())
-            if removed != 1:
-                raise RuntimeError(f"{change['name']}: no gate_open_on_access assertion in {wrapper}")
+            text = path.read_text()
+            gates = text.count("prs_clock_gate u_")
+            text, removed = ASSERTION.subn("", text)
+            if removed != gates:
+                raise RuntimeError(f"{change['name']}: {removed} gate_open_on_access assertions for {gates} "
+                                   f"clock gates in {wrapper}")
             path.write_text(text)
 
     relative = copy.relative_to(ROOT)
     design = subprocess.run([sys.executable, "eco/design_json.py", "design.json", str(relative)], cwd=ROOT,
                             capture_output=True, text=True, check=True).stdout
-    json.loads(design)
+    parsed = json.loads(design)
+    if macros and macros != parsed["macros"]:
+        parsed["macros"] = macros
+        design = json.dumps(parsed, indent=2) + "\n"
     (copy / "design.json").write_text(design)
 
 
@@ -205,7 +263,7 @@ def judge(args, source, change):
 
 def judge_copy(args, source, change):
     folder = args.work / change["name"]
-    make_copy(source, folder / "src", change, without_assertion=False)
+    make_copy(source, folder / "src", change, without_assertion=False, macros=args.macros)
     result = run_bench(args, folder / "src", folder / "run", folder / "run.log")
     if not change["file"] and result["verdict"] == "survived":
         result["verdict"] = "passes"
@@ -214,7 +272,7 @@ def judge_copy(args, source, change):
     # runs again without the assertion to show what the bench alone sees.
     alone = ""
     if result["fired"] and change["file"]:
-        make_copy(source, folder / "src_bench", change, without_assertion=True)
+        make_copy(source, folder / "src_bench", change, without_assertion=True, macros=args.macros)
         second = run_bench(args, folder / "src_bench", folder / "run_bench", folder / "run_bench.log")
         alone = second["verdict"]
         result["seconds"] += second["seconds"]
@@ -252,7 +310,7 @@ def write_table(args, results, seconds):
     widths = [max(len(row[index]) for row in rows + [columns]) for index in range(len(columns))]
 
     lines = [
-        f"# Generated by eco/lp_gate_mutants.py (make lp-gate-mutants) from {args.src}; do not edit.",
+        f"# Generated by eco/lp_gate_mutants.py (make {args.target}) from {args.src}; do not edit.",
         f"# RTL digest {args.digest} (sha256 over the names and contents of rtl/*.sv, first 16 digits).",
         f"# Each mutant is one change to a copy, judged by: signoff run {args.config} --only design,bench",
         f"# with -j {args.threads}, {args.jobs} runs side by side.",
@@ -301,15 +359,18 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--target", default="lp-gate-mutants", help="the make target named in the table")
     args = parser.parse_args()
 
     source = ROOT / args.src
+    args.macros = json.loads((source / "design.json").read_text())["macros"]
     args.work = ROOT / args.work
     args.table = ROOT / args.table
     design = json.loads((ROOT / "design.json").read_text())
     args.runs = len(design["bench"]["plusargs"])
 
-    mutants = mutant_list()
+    split = split_halves(source)
+    mutants = mutant_list(split)
     if args.only:
         wanted = set(args.only.split(","))
         unknown = wanted - {change["name"] for change in mutants}
@@ -325,6 +386,8 @@ def main():
     for part in ("rtl", "model", "tb", "tests"):
         shutil.copytree(source / part, snapshot / part)
     args.digest = digest(snapshot / "rtl")
+    if split_halves(snapshot) != split:
+        sys.exit(f"{args.src} changed between reading and copying its wrapper")
     source = snapshot
     args.table.parent.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()

@@ -20,7 +20,7 @@ FLOP_CELL = re.compile(r"(DFF|SDF|DHL|DLL|SDFL|SDFH|ASYNC)\w*_ASAP7_75t_\w+$")
 KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
-MACRO_FILES = ["fakeram7_256x32.v", "fakeram_256x128.v"]
+MACRO_FILES = ["fakeram7_256x32.v", "fakeram_256x128.v", "fakeram_256x64.v"]
 
 
 def fail(message):
@@ -195,7 +195,13 @@ def write_models(instances, work):
     models = work / "cells.v"
     models.write_text("\n\n".join(out) + "\n")
     files = [models]
+    macros = sorted({cell for cell in used if cell.startswith("fakeram")})
+    unknown = [cell for cell in macros if f"{cell}.v" not in MACRO_FILES]
+    if unknown:
+        fail(f"no macro model listed for: {', '.join(unknown)}")
     for name in MACRO_FILES:
+        if name.removesuffix(".v") not in macros:
+            continue
         path = kit / name
         if not path.exists():
             fail(f"macro model not found: {path}")

@@ -1,14 +1,16 @@
 # RESULT QUEUE PROPERTY
-# Every bench run of each RTL (the frozen one and the copies of ECO 1, ECO 2
-# and the low-power patch) with tb/result_queue_space.sv bound into the
-# queue. Sign-off's design check refuses a bench that reaches inside the
-# design, so the property stays out of design.json and runs here.
+# Every bench run of each RTL (the frozen one and the copies of ECO 1, ECO 2,
+# the low-power patch and the derivative grasse_prs_m64) with
+# tb/result_queue_space.sv bound into the queue. Sign-off's design check
+# refuses a bench that reaches inside the design, so the property stays out
+# of design.json and runs here.
 QUEUE_WORK    := build/queue
-QUEUE_DESIGNS := frozen:design.json eco1:build/eco1/src/design.json eco2:build/eco2/src/design.json lp:build/lp/src/design.json
+QUEUE_DESIGNS := frozen:design.json eco1:build/eco1/src/design.json eco2:build/eco2/src/design.json lp:build/lp/src/design.json \
+  m64:build/m64/src/design.json
 QUEUE_RUN      = $(PYTHON) tb/queue_space.py --sim '$(IDLE_SIM)' --threads $(THREADS)
 
 .PHONY: queue-space queue-space-faults queue-space-proof
-queue-space: eco1-src eco2-src lp-src
+queue-space: eco1-src eco2-src lp-src m64-src
 	@failed=0; for entry in $(QUEUE_DESIGNS); do \
 	  name=$${entry%%:*}; design=$${entry#*:}; echo "queue-space: $$name ($$design)"; \
 	  $(QUEUE_RUN) --design $$design --work $(QUEUE_WORK)/$$name || failed=1; \
