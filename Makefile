@@ -471,23 +471,27 @@ drc-windows: $(BUILD)/final/grasse_prs.def
 # grade (release 1.2), ECO 2 on the grade (release 1.3), the low-power
 # layout (releases 1.4 and 1.4.1) and the derivative grasse_prs_m64
 # (release 1.5). Each whole run takes one to two and a half hours, most of
-# it in the gate-level runs, so the six go side by side, three threads each.
+# it in the gate-level runs, so they go side by side, three threads each.
 SIGNOFF_JOBS ?= 3
+# A whole run's own process took up to 7 GB, and with six side by side on a
+# 47 GB machine the kernel stopped one for memory, so at most
+# SIGNOFF_PARALLEL run at once, in the order below (longest first).
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_RUNS = signoff/grasse_prs_m64.toml:$(M64_SIGNOFF)/grasse_prs_m64 \
+  signoff/grasse_prs_lp.toml:$(LP_SIGNOFF)/grasse_prs_lp \
+  signoff/grasse_prs_1200.toml:$(G1200_SIGNOFF)/grasse_prs_1200 \
+  signoff/grasse_prs_1200_eco2.toml:$(G1200_SIGNOFF)/grasse_prs_1200_eco2 \
+  signoff/grasse_prs.toml:$(BUILD)/signoff/grasse_prs \
+  signoff/grasse_prs_eco1.toml:$(BUILD)/signoff/grasse_prs_eco1
 G1200_SIGNOFF = $(DESIGN_ROOT)/build/g1200/signoff
 LP_SIGNOFF    = $(DESIGN_ROOT)/build/lp/signoff
 M64_SIGNOFF   = $(DESIGN_ROOT)/build/m64/signoff
 signoff: finish eco1 eco1-src grade1200 eco2 lp m64
 	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF) $(LP_SIGNOFF) $(M64_SIGNOFF)
-	signoff run signoff/grasse_prs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs > $(BUILD)/signoff_grasse_prs.log 2>&1 & base=$$!; \
-	signoff run signoff/grasse_prs_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/grasse_prs_eco1 > $(BUILD)/signoff_grasse_prs_eco1.log 2>&1 & eco=$$!; \
-	signoff run signoff/grasse_prs_1200.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200 > $(G1200_SIGNOFF)/grasse_prs_1200.log 2>&1 & grade=$$!; \
-	signoff run signoff/grasse_prs_1200_eco2.toml -j $(SIGNOFF_JOBS) --out $(G1200_SIGNOFF)/grasse_prs_1200_eco2 > $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log 2>&1 & eco2=$$!; \
-	signoff run signoff/grasse_prs_lp.toml -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF)/grasse_prs_lp > $(LP_SIGNOFF)/grasse_prs_lp.log 2>&1 & low=$$!; \
-	signoff run signoff/grasse_prs_m64.toml -j $(SIGNOFF_JOBS) --out $(M64_SIGNOFF)/grasse_prs_m64 > $(M64_SIGNOFF)/grasse_prs_m64.log 2>&1 & m64=$$!; \
-	status=0; wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$eco2 || status=1; wait $$low || status=1; \
-	wait $$m64 || status=1; \
-	tail -3 $(BUILD)/signoff_grasse_prs.log $(BUILD)/signoff_grasse_prs_eco1.log $(G1200_SIGNOFF)/grasse_prs_1200.log \
-	  $(G1200_SIGNOFF)/grasse_prs_1200_eco2.log $(LP_SIGNOFF)/grasse_prs_lp.log $(M64_SIGNOFF)/grasse_prs_m64.log; exit $$status
+	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c \
+	  'set -- $$(echo RUN | tr : " "); echo "signoff: $$1 in $$2"; \
+	   signoff run $$1 -j $(SIGNOFF_JOBS) --out $$2 > $$2.log 2>&1; status=$$?; tail -1 $$2.log; exit $$status' \
+	  || { echo "signoff: a whole run failed"; exit 1; }
 	$(MAKE) own-checks
 	$(MAKE) eco1-own-checks
 	$(G1200_MAKE) own-checks
