@@ -39,6 +39,11 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
+# Not placed in the derivative. Release 1.1's routed DEF, the [frozen]
+# start, holds two of them, and the included limits state their power.
+[[macro]]
+name = "fakeram_256x128"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
