@@ -137,16 +137,25 @@ def read_clock_energy(run, macros):
 
 
 def read_stated(path):
+    # Included files add up, as in sign-off: every file of the chain counts
     seen = set()
+    merged = {}
+    first = None
     while path and path not in seen:
         seen.add(path)
         data = tomllib.load(open(path, "rb"))
         stated = data.get("power", {}).get("macro_mw")
         if stated:
-            return {cell: mw * 1e-3 for cell, mw in stated.items()}, path
+            first = first or path
+            for cell, mw in stated.items():
+                if cell in merged:
+                    fail(f"power.macro_mw.{cell} is stated twice along {' and '.join(sorted(seen))}")
+                merged[cell] = mw * 1e-3
         include = data.get("include")
         path = os.path.join(ROOT, include) if include else None
-    fail(f"no power.macro_mw in {' or '.join(sorted(seen))}")
+    if not merged:
+        fail(f"no power.macro_mw in {' or '.join(sorted(seen))}")
+    return merged, first
 
 
 # RUN FILES
@@ -272,19 +281,24 @@ class Netlist:
 
 # ONE RUN
 class Run:
-    def __init__(self, folder, netlist_path, label, limits, directions):
+    def __init__(self, folder, netlist_path, label, limits, directions, without_figures=False):
         self.folder = folder
         self.label = label or os.path.basename(os.path.normpath(folder))
         self.failures = []
         self.rows = read_instances(os.path.join(folder, "power/instances.tsv"))
         self.activity = read_activity(os.path.join(folder, "activity/activity.tcl"))
-        report = os.path.join(folder, "report.json")
-        if not os.path.exists(report):
-            fail(f"{report} is missing")
-        self.figures = json.load(open(report)).get("figures", {})
-        for key in ("power_mw", "macro_power_mw"):
-            if key not in self.figures:
-                fail(f"{report} has no {key}")
+        # A run whose power check stopped after writing its instance table
+        # has no power figures to compare with (--without-figures LABEL).
+        self.without_figures = without_figures
+        self.figures = {}
+        if not without_figures:
+            report = os.path.join(folder, "report.json")
+            if not os.path.exists(report):
+                fail(f"{report} is missing")
+            self.figures = json.load(open(report)).get("figures", {})
+            for key in ("power_mw", "macro_power_mw"):
+                if key not in self.figures:
+                    fail(f"{report} has no {key}")
         self.netlist = Netlist(netlist_path, directions)
         self.stated, self.limits = read_stated(limits)
 
@@ -613,9 +627,7 @@ def checks(run, groups_total, rst):
     lines = []
     tsv_total = sum(row[4] for row in run.rows.values())
     stated = sum(run.stated.get(run.rows[name][0], 0.0) for name in run.macros)
-    figure = run.figures["power_mw"] * 1e-3
     macro_liberty = sum(run.rows[name][4] for name in run.macros)
-    macro_figure = run.figures["macro_power_mw"] * 1e-3
 
     def compare(what, mine, theirs):
         difference = mine - theirs
@@ -626,8 +638,14 @@ def checks(run, groups_total, rst):
         if verdict == "FAIL":
             results.append(f"{what} differs by {100 * ratio:.3f} %")
 
-    compare("instances.tsv + stated SRAM power against report.json power_mw", tsv_total + stated, figure)
-    compare("SRAM Liberty + stated against report.json macro_power_mw", macro_liberty + stated, macro_figure)
+    if run.without_figures:
+        lines.append("NOT COMPARED instances.tsv + stated SRAM power, and the SRAM part, against report.json: "
+                     "the run's power check gave no figure (--without-figures)")
+    else:
+        compare("instances.tsv + stated SRAM power against report.json power_mw", tsv_total + stated,
+                run.figures["power_mw"] * 1e-3)
+        compare("SRAM Liberty + stated against report.json macro_power_mw", macro_liberty + stated,
+                run.figures["macro_power_mw"] * 1e-3)
     compare("sum of groups against instances.tsv + stated", groups_total, tsv_total + stated)
     compare("SRAM rows against SRAM instances + stated", sum(row["total"] for row in run.srams),
             macro_liberty + stated)
@@ -653,6 +671,9 @@ def main():
     parser.add_argument("--label", action="append", default=[], help="name of each run in the tables")
     parser.add_argument("--limits", action="append", default=[],
                         help=f"limits file with power.macro_mw, once or for each run (default {LIMITS})")
+    parser.add_argument("--without-figures", action="append", default=[], metavar="LABEL",
+                        help="the run of this label has no power figures in its report.json: its own "
+                             "sums are not compared with them, which the checks print")
     parser.add_argument("--lef-dir", default=LEF_DIR, help="LEF folder for pin directions")
     parser.add_argument("--rst", action="store_true", help="print reStructuredText simple tables")
     args = parser.parse_args()
@@ -668,7 +689,12 @@ def main():
         parser.error("give --limits once or for each --run")
 
     directions = read_directions(args.lef_dir)
-    runs = [Run(folder, netlist, (args.label or [None] * 2)[index], limits[index], directions)
+    labels = args.label or [None] * 2
+    unknown = set(args.without_figures) - set(label for label in labels if label)
+    if unknown:
+        parser.error(f"--without-figures names no --label: {', '.join(sorted(unknown))}")
+    runs = [Run(folder, netlist, labels[index], limits[index], directions,
+                without_figures=labels[index] in args.without_figures)
             for index, (folder, netlist) in enumerate(zip(args.run, args.netlist))]
 
     sources = "; ".join(f"{run.label}: {run.folder}, {netlist}" for run, netlist in zip(runs, args.netlist))
