@@ -324,5 +324,24 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
 - M64-R1 to M64-R8: the derivative's plan was read against the statement of
   work and its own kit views by a reading that took no part in writing it,
   which worked the eight cases of the table through it. The plan was fixed
-  as the rows say before the memory patch was written. Each row stays open
-  until its test or run passes (derivative run record, runs/m64.rst).
+  as the rows say before the memory patch was written. Status, from the
+  derivative's run record (runs/m64.rst):
+- M64-R1: closed. The floorplan check passes 66 of 66 items on the routed
+  layout of run ``a1`` with twelve SRAMs and two stacks, and
+  ``make m64-floorplan-faults`` sees it fail on a flipped and on a moved
+  half; the clock-gating check lists all twelve SRAM clock pins, each
+  behind its own gate.
+- M64-R2: closed by ``make m64-gate-mutants``: every mutant that cuts a
+  half's enable, gate or write short is killed by all twelve bench runs,
+  and ``make m64-twiddle-tests`` kills the two twiddle-control mutants that
+  the bench lets through.
+- M64-R3: closed by the floorplan log and check of run ``a1`` (feet as
+  written in the floorplan notes).
+- M64-R4: closed by the SRAM gate table of run ``a1`` (setup and hold at
+  the inputs of each half) and the five worst paths of its whole run.
+- M64-R5: open for sign-off: its ir check cannot run on the derivative
+  (``signoff/pending``, a tool item). The own analysis ``make m64-ir``
+  reads 1.44% on VDD and 1.63% on VSS, against 1.43% and 1.62% for release
+  1.4.1, where sign-off reads 1.47%.
+- M64-R6, M64-R7, M64-R8: closed in the plan and the run record; scan shift
+  passes through all 16 chains of the derivative's netlist.

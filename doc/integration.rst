@@ -21,10 +21,13 @@ Release  Layout                                  Core clock  REVISION  ``STATUS[
 1.4      the low-power layout                    941 ps      1         0
 1.4.1    the low-power layout, laid out again    941 ps      1         0
          (released)
+1.5      the derivative grasse_prs_m64, two      941 ps      1         0
+         256x64 SRAMs for each 256x128
 =======  ======================================  ==========  ========  ====================
 
-The two released layouts are release 1.4.1 at 1.0625 GHz and release 1.3
-at 1.2 GHz. Releases 1.4 and 1.4.1 have the function of release 1.1, bit
+The released layouts are release 1.4.1 at 1.0625 GHz, release 1.3 at
+1.2 GHz and, for a memory library without a 256x128 SRAM, the derivative of
+release 1.5 (below). Releases 1.4 and 1.4.1 have the function of release 1.1, bit
 for bit at the ports, ``INFO`` included, with less power, and replace it;
 release 1.4.1 differs from 1.4 only in its layout. All have the die,
 ports, pin positions and pin order of release 1.1, so one footprint serves
@@ -409,6 +412,50 @@ eco2-spares-check``): 71 ``INVx2``, 36 ``BUFx4``, 72 ``NAND2x1``, 72
 36 ``NAND3x1``, 35 ``XOR2x1``, 36 ``DFFHQNx1`` and the 36 ties. Every
 cluster keeps its other cells. Cluster 21 has no ``AND2x2``, ``OR2x2`` or
 ``XOR2x1`` left, cluster 16 no ``OR2x2``, and cluster 34 one ``INVx2``.
+
+The derivative grasse_prs_m64
+-----------------------------
+
+``grasse_prs_m64`` (release 1.5) is release 1.4.1 for a memory library
+whose widest 256-deep word is 64 bits. Its function, ``INFO`` included
+(REVISION 1), clocks, port budgets, die, ports, pin positions and pin order
+are those of release 1.4.1 and so of release 1.1 (sign-off's ``frozen``
+check against release 1.1's routed DEF), and everything in these notes
+holds for it with the figures below. The record is ``runs/m64.rst``.
+
+- Memories: twelve SRAMs. The eight ``fakeram7_256x32`` banks as before;
+  the twiddle RAM and the accumulator RAM are each two ``fakeram_256x64``
+  (16.72 x 42 um), word bits 63:0 in the low half and 127:64 in the high
+  half, stacked where the 256 x 128 RAM stood, 0.192 um apart. Each SRAM
+  has its own clock gate. The SRAM area is 5,618 um² as before.
+- Firmware: no change. The twiddle table is loaded as before and is lost
+  across a scan test, as the accumulator contents are, since every SRAM is
+  clocked in shift.
+- Power at TT on the sustained workload: 68.58 mW against 63.96 mW for
+  release 1.4.1 (+4.62 mW: +2.32 mW of stated SRAM power, four halves at
+  2.83 mW against two RAMs at 4.5 mW, and +1.88 mW on the second clock pin
+  of each RAM, which toggles with the first). The figure is sign-off's own
+  per-instance power of the workload plus the stated figures; sign-off's
+  power check could not give its total for this layout (open item below).
+- Static drop: 1.44% on VDD and 1.63% on VSS by the flow's own analysis
+  fed at the same points as sign-off's (``make m64-ir``), which reads
+  release 1.4.1 at 1.43% and 1.62% where sign-off reads 1.47%. The limit is
+  3%; sign-off's ir check could not run on this layout.
+- Timing: setup +56.7 ps at SS and hold +7.9 ps at FF (whole run
+  ``m64_whole``); input hold holds with either driver, worst +8.3 ps.
+- Spares: 540 spare cells in 36 clusters, as in release 1.4.1, placed by
+  the same script on this layout's bins (``build/m64/orfs/reports/asap7/
+  grasse_prs/base/spares.txt``; ``doc/images/layout_m64.png`` marks them).
+- Views: ``make views`` writes the derivative's GDS, LEF, netlist, Liberty
+  and SPEF at SS, TT and FF, both modes' SDC and the scan order in
+  ``build/m64/views``. Its Liberty ``res_ready`` hold arc is 12.9 ps more
+  pessimistic than flat timing at SS (5.1 ps at FF); every other port group
+  agrees within 0.7 ps.
+- Open: sign-off's ``power`` and ``ir`` checks stay open for this
+  configuration (``signoff/pending``): the locked limits that it includes
+  state a power for ``fakeram_256x128``, which it does not place, and the
+  sign-off command refuses a stated figure for a macro the layout lacks.
+  The two figures above stand in for them.
 
 Hand-off views
 --------------

@@ -93,7 +93,7 @@ m64-records: runs/m64_power.rst
 	@for corner in SS FF; do \
 	  libs='$(SLOW_CELLS) $(M64_SRAM_LIBS)'; [ $$corner = FF ] && libs='$(FAST_CELLS) $(M64_SRAM_LIBS)'; \
 	  test -s $(M64_RUN)/parasitics/$$corner.spef || { echo "m64-records: no sign-off parasitics in $(M64_RUN)"; exit 1; }; \
-	  GATES_ODB=build/m64/orfs/results/asap7/grasse_prs/base/6_final.odb GATES_LIBS="$$libs" GATES_SDC=constraints/func.sdc \
+	  GATES_SRAMS=12 GATES_ODB=build/m64/orfs/results/asap7/grasse_prs/base/6_final.odb GATES_LIBS="$$libs" GATES_SDC=constraints/func.sdc \
 	    GATES_SPEF=$(M64_RUN)/parasitics/$$corner.spef GATES_CORNER=$$corner GATES_REPORT=$(M64_RECORDS)/sram_gates_$$corner.txt \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/sram_gates.tcl > $(M64_RECORDS)/sram_gates_$$corner.log 2>&1 \
 	    || { tail -20 $(M64_RECORDS)/sram_gates_$$corner.log; exit 1; }; \

@@ -126,6 +126,8 @@ foreach sram [get_cells -filter "ref_name =~ fakeram*"] {
   incr count
 }
 close $out
-if {$count != 10} {
-  error "sram_gates: $count SRAMs, not ten"
+# Ten SRAMs, or GATES_SRAMS (twelve in the derivative grasse_prs_m64)
+set expected [expr {[info exists ::env(GATES_SRAMS)] ? $::env(GATES_SRAMS) : 10}]
+if {$count != $expected} {
+  error "sram_gates: $count SRAMs, not $expected"
 }

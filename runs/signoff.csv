@@ -69,3 +69,16 @@ grasse_prs_lp,setup_slack_ns,0.060739
 grasse_prs_lp,synth_cells,44691
 grasse_prs_lp,timed_endpoints,43674
 grasse_prs_lp,wire_length_um,493382
+grasse_prs_m64,bench_latency_cycles,1587
+grasse_prs_m64,bench_symbol_cycles,1316
+grasse_prs_m64,cell_area_um2,8176
+grasse_prs_m64,core_area_um2,23720.5
+grasse_prs_m64,die_area_um2,26539
+grasse_prs_m64,excepted_endpoints,0
+grasse_prs_m64,exceptions,4
+grasse_prs_m64,hold_slack_ns,0.007919
+grasse_prs_m64,period_ns,0.941
+grasse_prs_m64,setup_slack_ns,0.056722
+grasse_prs_m64,synth_cells,44693
+grasse_prs_m64,timed_endpoints,43718
+grasse_prs_m64,wire_length_um,497867
