@@ -198,7 +198,7 @@ Sign-off
 
 Whole run ``m64_whole`` (``signoff run signoff/grasse_prs_m64.toml -j 6
 --record``, folder ``build/m64/signoff/grasse_prs_m64``), on the inputs
-of commit ``565e399``::
+of commit ``c4ed3f4``::
 
   SIGNOFF OPEN grasse_prs_m64 (not signed off): 27 passed; open: power, ir;
   not applicable: antenna, rebuilt, levels, faults, record
