@@ -39,8 +39,10 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
-# Not placed in the derivative. Release 1.1's routed DEF, the [frozen]
-# start, holds two of them, and the included limits state their power.
+# Not placed in the derivative, and given no power in its limits. Release
+# 1.1's routed DEF, the [frozen] start, holds two of them, and the frozen
+# check cannot read that DEF without this view: without the entry it stops on
+# "unknown library cell referenced (fakeram_256x128)".
 [[macro]]
 name = "fakeram_256x128"
 
