@@ -502,8 +502,10 @@ signoff: finish eco1 eco1-src grade1200 eco2 lp m64
 
 # The release bars on the three released layouts, release 1.4.1 (the
 # low-power layout) at 1.0625 GHz, release 1.3 (ECO 2 on the 1.2 GHz grade)
-# and release 1.5 (the derivative grasse_prs_m64), after make signoff
-release: lp grade1200 eco2 m64
+# and release 1.5 (the derivative grasse_prs_m64), after make signoff.
+# eco1 is release 1.1's routed layout, the frozen start of grasse_prs_lp and
+# grasse_prs_m64.
+release: eco1 lp grade1200 eco2 m64
 	mkdir -p $(BUILD)/release $(DESIGN_ROOT)/build/lp/release $(DESIGN_ROOT)/build/m64/release
 	signoff run signoff/grasse_prs_lp.toml -j $(SIGNOFF_JOBS) --release --out $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp \
 	  > $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log 2>&1 & eco=$$!; \
