@@ -202,10 +202,10 @@ Findings
        design.
    * - M64-R1
      - serious
-     - The derivative's plan counted fourteen SRAMs; eight banks and two
-       pairs of halves are twelve. A floorplan check, gate table or gating
-       share built for fourteen fails on the plan's own layout, and "R0"
-       for all of them misstates the mirrored left bank stacks.
+     - The derivative has twelve SRAMs, eight banks and two pairs of
+       halves. A floorplan check, gate table or gating share must count
+       twelve, and "R0" for all of them misstates the mirrored left bank
+       stacks.
      - Twelve SRAMs and twelve SRAM clock gates throughout; the check
        expects eight banks as in release 1.1 and four halves, R0, in two
        stacks with a 0.192 um seam.

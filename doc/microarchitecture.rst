@@ -141,8 +141,7 @@ for a memory library whose widest 256-deep word is 64 bits. Each
 256 x 128 RAM, the twiddle RAM ``u_twiddle`` and the accumulator RAM
 ``u_acc``, is built from two ``fakeram_256x64`` halves; the eight
 ``fakeram7_256x32`` banks stay. The block has twelve SRAMs: the eight banks
-and two pairs of halves (the derivative's statement of work counts
-fourteen; eight and four are twelve).
+and two pairs of halves.
 
 Only the wrapper ``prs_sram_256x128`` changes (``eco/m64.patch``, applied to
 a copy of the low-power layout's patched RTL). Its ports are those of

@@ -5,9 +5,8 @@ The derivative grasse_prs_m64 (release 1.5)
 ports, for a memory library whose widest 256-deep word is 64 bits: the
 twiddle RAM and the accumulator RAM are each built from two
 ``fakeram_256x64``, and the eight ``fakeram7_256x32`` banks stay, twelve
-SRAMs in all. The derivative's statement of work counts fourteen; eight
-banks and two pairs of halves are twelve, and every table below has twelve
-rows. The plan is in the microarchitecture and floorplan notes (section
+SRAMs in all (eight banks and two pairs of halves), and every table below
+has twelve rows. The plan is in the microarchitecture and floorplan notes (section
 Derivative grasse_prs_m64 of each), reviewed before the patch (design
 review, rows M64-R1 to M64-R8).
 
@@ -374,8 +373,6 @@ What failed or went unchecked
 - Sign-off's ``power`` and ``ir`` are open on the derivative as tool
   items (above); ``--release`` was not run on it and cannot pass. The
   target of a SIGNOFF PASS whole run and a ``--release`` PASS is not met.
-- The derivative's statement of work counts fourteen SRAMs; the
-  derivative has twelve (eight banks and four halves).
 - Trial ``a0``: why hold repair padded 118 SRAM inputs that a fast-corner
   session reads at the margin or above was not traced; ``a1`` works
   round it with headroom.
