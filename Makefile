@@ -517,6 +517,23 @@ release: eco1 lp grade1200 eco2 m64
 	tail -3 $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log $(BUILD)/release_grasse_prs_1200_eco2.log \
 	  $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64.log; exit $$status
 
+# RUNS THAT STAND FOR A LATER COMMIT
+# The whole and release-bar runs of make signoff and make release, from their
+# folders, against the checkout: every file each run digested, its
+# configuration and the rows of its name in the open items and the record
+# must be those of RELEASE_BASE, the commit the runs were judged on.
+RELEASE_BASE ?= release-1.5
+RELEASE_RUNS  = whole=signoff/grasse_prs.toml=$(BUILD)/signoff/grasse_prs \
+  whole=signoff/grasse_prs_eco1.toml=$(BUILD)/signoff/grasse_prs_eco1 \
+  whole=signoff/grasse_prs_1200.toml=$(G1200_SIGNOFF)/grasse_prs_1200 \
+  whole=signoff/grasse_prs_1200_eco2.toml=$(G1200_SIGNOFF)/grasse_prs_1200_eco2 \
+  whole=signoff/grasse_prs_lp.toml=$(LP_SIGNOFF)/grasse_prs_lp \
+  release=signoff/grasse_prs_lp.toml=$(DESIGN_ROOT)/build/lp/release/grasse_prs_lp \
+  release=signoff/grasse_prs_1200_eco2.toml=$(BUILD)/release/grasse_prs_1200_eco2
+.PHONY: release-inputs
+release-inputs:
+	$(PYTHON) flow/inputs_unchanged.py --base $(RELEASE_BASE) $(foreach run,$(RELEASE_RUNS),$(run)/report.json)
+
 EARLY_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,$(if $(filter lp m64,$(GRADE)),signoff/$(SIGNOFF_NAME).toml,signoff/grasse_prs.toml))
 early: place
 	signoff run $(EARLY_CONFIG) --early $(BUILD)/place/grasse_prs.def
