@@ -33,6 +33,15 @@ read_db $::env(IDLE_ODB)
 foreach lib $::env(IDLE_LIBS) {
   read_liberty $lib
 }
+
+# MACROS
+# A macro with no Liberty cell would be priced at nothing.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+    fail "no Liberty view of [$master getName] ([$inst getName]) in IDLE_LIBS"
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(IDLE_SDC)
 set_propagated_clock [all_clocks]
