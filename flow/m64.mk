@@ -42,48 +42,11 @@ M64_RUN     ?= build/m64/signoff/grasse_prs_m64
 M64_LP_RUN  ?= build/lp/signoff/grasse_prs_lp
 M64_RECORDS  = $(DESIGN_ROOT)/build/m64/records
 M64_SRAM_LIBS = $(KIT_LIBS)/fakeram7_256x32.lib $(KIT_LIBS)/fakeram_256x64.lib
-# Sign-off's power check of the derivative writes its instance table and then
-# stops at the stated figures (signoff/pending), so the derivative's run has
-# no power figure to compare with (--without-figures m64).
-runs/m64_power.rst: $(M64_RUN)/power/instances.tsv $(M64_LP_RUN)/report.json flow/power_table.py
+runs/m64_power.rst: $(M64_RUN)/report.json $(M64_LP_RUN)/report.json flow/power_table.py
 	$(PYTHON) flow/power_table.py --run $(M64_LP_RUN) --netlist build/lp/final/grasse_prs.v --label lp \
 	  --limits signoff/grasse_prs_lp.limits.toml \
 	  --run $(M64_RUN) --netlist build/m64/final/grasse_prs.v --label m64 \
-	  --limits signoff/grasse_prs_m64.limits.toml --without-figures m64 --rst > $@.tmp && mv $@.tmp $@
-
-# STATIC DROP, OWN CHECK
-# Stands in for sign-off's ir check while that stays open (signoff/pending):
-# the router's drop analysis of each rail, fed at the configuration's source
-# points, with sign-off's instance power of the workload plus the stated SRAM
-# figures; at most 3% of 0.7 V. IR_SCALE multiplies every power
-# (m64-ir-faults: 2.5 times must fail). The same analysis of release 1.4.1
-# (M64_IR_LAYOUT=lp) gives its VDD and VSS drop beside sign-off's 1.47%.
-M64_IR_LAYOUT ?= m64
-M64_IR_RUN     = $(if $(filter lp,$(M64_IR_LAYOUT)),$(M64_LP_RUN),$(M64_RUN))
-M64_IR_CONFIG  = signoff/$(if $(filter lp,$(M64_IR_LAYOUT)),grasse_prs_lp,grasse_prs_m64).toml
-M64_IR_STATED  = $(if $(filter lp,$(M64_IR_LAYOUT)),fakeram7_256x32=2.0 fakeram_256x128=4.5,fakeram7_256x32=2.0 fakeram_256x64=2.83)
-M64_IR_LIBS    = $(subst _SS_,_TT_,$(SLOW_CELLS)) $(KIT_LIBS)/fakeram7_256x32.lib \
-  $(KIT_LIBS)/$(if $(filter lp,$(M64_IR_LAYOUT)),fakeram_256x128,fakeram_256x64).lib
-M64_IR_DIR     = $(DESIGN_ROOT)/build/$(M64_IR_LAYOUT)/ir_own$(if $(filter-out 1,$(IR_SCALE)),_x$(IR_SCALE))
-IR_SCALE ?= 1
-.PHONY: m64-ir m64-ir-faults
-m64-ir:
-	test -s $(M64_IR_RUN)/power/instances.tsv || { echo "m64-ir: no instance table in $(M64_IR_RUN)"; exit 1; }
-	rm -rf $(M64_IR_DIR) && mkdir -p $(M64_IR_DIR)
-	@failed=0; for net in VDD VSS; do \
-	  sources=$$($(PYTHON) -c 'import sys, tomllib; d = tomllib.load(open(sys.argv[1], "rb")); \
-	    print("\n".join(f"{p[1]},{p[2]}" for p in d["power"]["sources"][sys.argv[2]]))' $(M64_IR_CONFIG) $$net) || exit 1; \
-	  IR_ODB=build/$(M64_IR_LAYOUT)/orfs/results/asap7/grasse_prs/base/6_final.odb IR_LIBS='$(M64_IR_LIBS)' \
-	    IR_INSTANCES=$(M64_IR_RUN)/power/instances.tsv IR_STATED='$(M64_IR_STATED)' IR_SOURCES="$$sources" \
-	    IR_NET=$$net IR_VOLTS=0.7 IR_SCALE=$(IR_SCALE) IR_LIMIT_PCT=3.0 IR_REPORT=$(M64_IR_DIR)/$$net.txt \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/m64/ir_drop.tcl > $(M64_IR_DIR)/$$net.log 2>&1 || failed=1; \
-	  grep "^ir_drop: \(net\|PASS\|FAIL\)" $(M64_IR_DIR)/$$net.log || { tail -5 $(M64_IR_DIR)/$$net.log; failed=1; }; \
-	done; exit $$failed
-
-m64-ir-faults:
-	@if $(MAKE) --no-print-directory m64-ir IR_SCALE=2.5; then echo "m64-ir-faults: 2.5 times the power was not caught"; exit 1; fi
-	@echo "m64-ir-faults: 2.5 times the power was caught"
+	  --limits signoff/grasse_prs_m64.limits.toml --rst > $@.tmp && mv $@.tmp $@
 
 .PHONY: m64-records
 m64-records: runs/m64_power.rst
