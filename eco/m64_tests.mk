@@ -32,3 +32,28 @@ m64-twiddle-tests: m64-src
 	$(PYTHON) eco/lp_cases.py judge --src build/m64/src --cases $(M64_TESTS)/cases_extra --work $(M64_TESTS) \
 	  --table $(M64_TESTS)/twiddle_tests.txt --config $(M64_CONFIG) --target m64-twiddle-tests \
 	  --jobs $(M64_TWIDDLE_JOBS) --threads $(THREADS)
+
+# HELD-OPEN HALVES
+# The ten wide-wrapper mutants that hold a half's gate open longer, each
+# against the true wrapper by induction, and the two units that drive and
+# read the wrappers for the assumptions. Cut-short mutants and changed
+# captures must show a difference, and a proof given too few steps must
+# come out undecided and fail.
+M64_HELD_OPEN = $(M64_TESTS)/held_open
+M64_HELD_OPEN_BAD = wide.low.enable_and_address_0 wide.high.write_and_address_0 wide.high.gate_address_0 \
+  wide.low.enable_reads_only
+M64_HELD_OPEN_BAD_UNITS = twiddle.capture_every_read twiddle.enable_without_load accumulator.old_word_capture_early \
+  accumulator.peak_capture_early
+
+.PHONY: m64-held-open-proof
+m64-held-open-proof: m64-src
+	$(PYTHON) tb/m64_held_open_proof.py --work $(M64_HELD_OPEN)/proof --table $(M64_TESTS)/held_open_proof.txt \
+	  --mutant held --unit twiddle --unit accumulator
+	$(PYTHON) tb/m64_held_open_proof.py --work $(M64_HELD_OPEN)/bad --table $(M64_TESTS)/held_open_bad.txt --expect-fail \
+	  $(addprefix --mutant ,$(M64_HELD_OPEN_BAD)) $(addprefix --unit-change ,$(M64_HELD_OPEN_BAD_UNITS))
+	@if $(PYTHON) tb/m64_held_open_proof.py --work $(M64_HELD_OPEN)/short --unit twiddle --steps 2 \
+	    > $(M64_HELD_OPEN)/short.log 2>&1; then \
+	  echo "m64-held-open-proof: a proof with 2 steps passed"; exit 1; \
+	fi; grep -q "unit.twiddle: undecided, wanted proved" $(M64_HELD_OPEN)/short.log \
+	  || { cat $(M64_HELD_OPEN)/short.log; echo "m64-held-open-proof: the short proof did not come out undecided"; exit 1; }; \
+	echo "m64-held-open-proof: the proof given 2 steps is undecided and fails, as it must"
