@@ -78,6 +78,7 @@ grasse_prs_m64,excepted_endpoints,0
 grasse_prs_m64,exceptions,4
 grasse_prs_m64,hold_slack_ns,0.007919
 grasse_prs_m64,period_ns,0.941
+grasse_prs_m64,power_mw,68.5836
 grasse_prs_m64,setup_slack_ns,0.056722
 grasse_prs_m64,synth_cells,44693
 grasse_prs_m64,timed_endpoints,43718
