@@ -514,7 +514,7 @@ release: eco1 lp grade1200 eco2 m64
 	signoff run signoff/grasse_prs_m64.toml -j $(SIGNOFF_JOBS) --release --out $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64 \
 	  > $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64.log 2>&1 & m64=$$!; \
 	status=0; wait $$eco || status=1; wait $$eco2 || status=1; wait $$m64 || status=1; \
-	tail -3 $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log $(BUILD)/release_grasse_prs_1200_eco2.log \
+	tail -n 3 $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log $(BUILD)/release_grasse_prs_1200_eco2.log \
 	  $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64.log; exit $$status
 
 # RUNS THAT STAND FOR A LATER COMMIT
