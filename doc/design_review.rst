@@ -334,14 +334,13 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
 - M64-R2: closed by ``make m64-gate-mutants``: every mutant that cuts a
   half's enable, gate or write short is killed by all twelve bench runs,
   and ``make m64-twiddle-tests`` kills the two twiddle-control mutants that
-  the bench lets through.
+  the bench lets through. ``make m64-held-open-proof`` proves that the ten
+  held-open half mutants change no read data a unit takes (release 1.5.1).
 - M64-R3: closed by the floorplan log and check of run ``a1`` (feet as
   written in the floorplan notes).
 - M64-R4: closed by the SRAM gate table of run ``a1`` (setup and hold at
   the inputs of each half) and the five worst paths of its whole run.
-- M64-R5: open for sign-off: its ir check cannot run on the derivative
-  (``signoff/pending``, a tool item). The own analysis ``make m64-ir``
-  reads 1.44% on VDD and 1.63% on VSS, against 1.43% and 1.62% for release
-  1.4.1, where sign-off reads 1.47%.
+- M64-R5: closed by sign-off's ir check in release 1.5.1 (``m151_whole``):
+  1.49% on VDD and 1.48% on VSS against 3%, with release 1.4.1 at 1.47%.
 - M64-R6, M64-R7, M64-R8: closed in the plan and the run record; scan shift
   passes through all 16 chains of the derivative's netlist.

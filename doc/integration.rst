@@ -23,11 +23,13 @@ Release  Layout                                  Core clock  REVISION  ``STATUS[
          (released)
 1.5      the derivative grasse_prs_m64, two      941 ps      1         0
          256x64 SRAMs for each 256x128
+1.5.1    the derivative, signed off              941 ps      1         0
+         (released)
 =======  ======================================  ==========  ========  ====================
 
 The released layouts are release 1.4.1 at 1.0625 GHz, release 1.3 at
 1.2 GHz and, for a memory library without a 256x128 SRAM, the derivative of
-release 1.5 (below). Releases 1.4 and 1.4.1 have the function of release 1.1, bit
+release 1.5, signed off in release 1.5.1 on the same layout (below). Releases 1.4 and 1.4.1 have the function of release 1.1, bit
 for bit at the ports, ``INFO`` included, with less power, and replace it;
 release 1.4.1 differs from 1.4 only in its layout. All have the die,
 ports, pin positions and pin order of release 1.1, so one footprint serves
@@ -416,7 +418,7 @@ cluster keeps its other cells. Cluster 21 has no ``AND2x2``, ``OR2x2`` or
 The derivative grasse_prs_m64
 -----------------------------
 
-``grasse_prs_m64`` (release 1.5) is release 1.4.1 for a memory library
+``grasse_prs_m64`` (release 1.5, signed off in 1.5.1) is release 1.4.1 for a memory library
 whose widest 256-deep word is 64 bits. Its function, ``INFO`` included
 (REVISION 1), clocks, port budgets, die, ports, pin positions and pin order
 are those of release 1.4.1 and so of release 1.1 (sign-off's ``frozen``
@@ -434,28 +436,22 @@ holds for it with the figures below. The record is ``runs/m64.rst``.
 - Power at TT on the sustained workload: 68.58 mW against 63.96 mW for
   release 1.4.1 (+4.62 mW: +2.32 mW of stated SRAM power, four halves at
   2.83 mW against two RAMs at 4.5 mW, and +1.88 mW on the second clock pin
-  of each RAM, which toggles with the first). The figure is sign-off's own
-  per-instance power of the workload plus the stated figures; sign-off's
-  power check could not give its total for this layout (open item below).
-- Static drop: 1.44% on VDD and 1.63% on VSS by the flow's own analysis
-  fed at the same points as sign-off's (``make m64-ir``), which reads
-  release 1.4.1 at 1.43% and 1.62% where sign-off reads 1.47%. The limit is
-  3%; sign-off's ir check could not run on this layout.
+  of each RAM, which toggles with the first), sign-off's figure (whole run
+  ``m151_whole``). Standby is 6.37 mW and the workload's idle window
+  7.06 mW, against 6.04 and 6.71 mW (``runs/m64.rst``).
+- Static drop: 1.49% on VDD and 1.48% on VSS at sign-off (limit 3%).
 - Timing: setup +56.7 ps at SS and hold +7.9 ps at FF (whole run
-  ``m64_whole``); input hold holds with either driver, worst +8.3 ps.
+  ``m151_whole``); input hold holds with either driver, worst +8.3 ps.
 - Spares: 540 spare cells in 36 clusters, as in release 1.4.1, placed by
   the same script on this layout's bins (``build/m64/orfs/reports/asap7/
   grasse_prs/base/spares.txt``; ``doc/images/layout_m64.png`` marks them).
 - Views: ``make views`` writes the derivative's GDS, LEF, netlist, Liberty
   and SPEF at SS, TT and FF, both modes' SDC and the scan order in
-  ``build/m64/views``. Its Liberty ``res_ready`` hold arc is 12.9 ps more
-  pessimistic than flat timing at SS (5.1 ps at FF); every other port group
+  ``build/m64/views``. Its Liberty ``res_ready`` hold arc asks 123.3 ps at
+  SS, 12.9 ps more than flat timing (5.1 ps more at FF), because the
+  views' timer takes the two pins of one gate on the buffered ``res_ready``
+  as switching together; meet the Liberty figure. Every other port group
   agrees within 0.7 ps.
-- Open: sign-off's ``power`` and ``ir`` checks stay open for this
-  configuration (``signoff/pending``): the locked limits that it includes
-  state a power for ``fakeram_256x128``, which it does not place, and the
-  sign-off command refuses a stated figure for a macro the layout lacks.
-  The two figures above stand in for them.
 
 Hand-off views
 --------------

@@ -28,4 +28,4 @@ lp,context fields as registers of their own context (the released low-power layo
 lp141_a1,low-power layout: SRAM gates sized to ICGx4; taps moved up until the SRAM inputs' worst hold on the placement estimate meets the 10 ps flow margin,finish,59.5,0.0,27.1,,0,51123,,,68 hold cells at SRAM inputs (62 on u_acc write data); 2929 in all; replaced before sign-off
 lp141_a2,a1 with each SRAM gate held (FIRM) at a legal place beside its clock pin and the taps checked again after setup repair (the released layout of release 1.4.1),finish,35.9,0.0,25.8,1528,0,50978,8166.2,,8 hold cells at SRAM inputs; 2852 in all; see runs/lp.rst for sign-off (lp141_whole and lp141_release)
 m64_a0,derivative trial: the low-power RTL with each 256x128 RAM as two fakeram_256x64 (eco/m64.patch) stacked where it stood; low-power settings and hooks unchanged,finish,12.9,0.0,,1802,0,50978,,,flow timer on the flow's extraction; 142 hold cells at SRAM inputs (taps stopped at the 10 ps margin); 2812 in all; replaced before sign-off (runs/m64.rst)
-m64_a1,a0 with the SRAM taps moved until the SRAM inputs have 8 ps over the hold margin (flow/m64/post_cts.tcl),finish,56.7,0.0,7.9,1994,0,51202,8176,,0 hold cells at SRAM inputs; 2898 in all; sign-off m64_whole (SIGNOFF OPEN: power and ir tool items); see runs/m64.rst
+m64_a1,a0 with the SRAM taps moved until the SRAM inputs have 8 ps over the hold margin (flow/m64/post_cts.tcl),finish,56.7,0.0,7.9,1994,0,51202,8176,,0 hold cells at SRAM inputs; 2898 in all; sign-off m64_whole (SIGNOFF OPEN: power and ir tool items) and m151_whole (SIGNOFF PASS on the corrected limits); see runs/m64.rst
