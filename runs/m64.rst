@@ -238,9 +238,14 @@ of ``make signoff``), on the inputs of commit ``b679072``, in 2 hours
   SIGNOFF PASS grasse_prs_m64: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The release bars (``--release``) ran in a clean clone by ``make release``
-(@RELEASE_DETAIL@)::
+(``rel151_m64_release``, a clean clone of ``97e379f``, 2 hours
+18 minutes beside the other two release-bar runs; ``runs/release.rst``,
+Release 1.5.1)::
 
-  @RELEASE_LINE@
+  SIGNOFF PASS grasse_prs_m64: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+In a clean clone ``lock`` is not applicable, since no locked folder stands
+beside it; in the working checkout ``signoff lock`` passes.
 
 =========================  ======================================  ======================
 Figure                     Derivative (``m151_whole``)             Release 1.4.1
