@@ -48,6 +48,16 @@ FUNC_SDC    := constraints/func.sdc
 FLOW_CONFIG := flow/config.mk
 GRADE_PLACE_HOOKS :=
 endif
+# ECO3=1 takes a released layout's grade (lp, 1200 or m64) through its stages
+# again from the copy that the intake patch makes (eco/eco3.mk), in
+# build/lp_eco3, build/1200_eco3 or build/m64_eco3.
+ifeq ($(ECO3),1)
+ECO3_NAME     := $(GRADE)_eco3
+BUILD         := $(DESIGN_ROOT)/build/$(ECO3_NAME)
+DESIGN_JSON   := build/$(ECO3_NAME)/src/design.json
+XCHECK_DESIGN := $(DESIGN_JSON)
+SIGNOFF_NAME  := grasse_prs_$(ECO3_NAME)
+endif
 FLOW_CONFIG_FILES := $(sort flow/config.mk $(FLOW_CONFIG) $(GRADE_CONFIG_FILES))
 STAMPS      := $(BUILD)/stamps
 TOOLS_DIR   := $(DESIGN_ROOT)/tools
@@ -285,7 +295,7 @@ equiv: $(BUILD)/$(EQUIV_STAGE)/grasse_prs.def
 # HAND-OFF VIEWS
 # One session a corner on the final database. The parasitics are sign-off's
 # own when its copy of the layout is this one, else the platform's rules.
-VIEWS         := $(if $(filter 1200,$(GRADE)),$(DESIGN_ROOT)/build/eco2/views,$(BUILD)/views)
+VIEWS         := $(if $(filter 1200,$(GRADE)),$(if $(ECO3),$(BUILD)/views,$(DESIGN_ROOT)/build/eco2/views),$(BUILD)/views)
 VIEWS_CORNERS := SS TT FF
 VIEWS_LIBS_SS  = $(SLOW_CELLS) $(SRAM_LIBS)
 VIEWS_LIBS_TT  = $(subst _SS_,_TT_,$(SLOW_CELLS)) $(SRAM_LIBS)
@@ -295,7 +305,12 @@ VIEWS_LIBS_FF  = $(FAST_CELLS) $(SRAM_LIBS)
 # take FINAL_DIR, FINAL_RESULTS, CHECKS_DIR and SIGNOFF_NAME of the layout
 # that they judge, by default the 1.0.1 one, and with GRADE=1200 or lp those
 # of that layout.
-ifeq ($(GRADE),1200)
+ifeq ($(ECO3),1)
+RELEASED_DIR     = $(BUILD)/final
+RELEASED_RESULTS = $(ORFS_RESULTS)
+RELEASED_CONFIG  = signoff/$(SIGNOFF_NAME).toml
+RELEASED_NAME    = $(SIGNOFF_NAME)
+else ifeq ($(GRADE),1200)
 RELEASED_DIR     = $(DESIGN_ROOT)/build/eco2/final
 RELEASED_RESULTS = $(DESIGN_ROOT)/build/g1200/orfs/results/asap7/grasse_prs/eco2
 RELEASED_CONFIG  = signoff/grasse_prs_1200_eco2.toml
@@ -323,15 +338,13 @@ SIGNOFF_NAME  ?= grasse_prs
 signoff_spef_dir = $(if $(1),$(shell cmp -s $(1)/layout/final.def $(2)/grasse_prs.def && echo $(1)/parasitics))
 VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(RELEASED_NAME)))
 VIEWS_SPEF_DIR = $(call signoff_spef_dir,$(VIEWS_SIGNOFF),$(RELEASED_DIR))
-# make views writes the released layouts' views: release 1.4.1 (the
-# low-power layout) in build/lp/views, release 1.3 (ECO 2 on the 1.2 GHz
-# grade) in build/eco2/views and release 1.5 (the derivative grasse_prs_m64)
-# in build/m64/views.
+# make views writes the released layouts' views, those of ECO 3 (release
+# 1.6): build/lp_eco3/views, build/1200_eco3/views and build/m64_eco3/views.
 ifeq ($(GRADE),)
-views: lp grade1200 eco2 m64
-	$(LP_MAKE) released-views
-	$(M64_MAKE) released-views
-	$(G1200_MAKE) released-views
+views: eco3
+	$(ECO3_MAKE) GRADE=lp released-views
+	$(ECO3_MAKE) GRADE=1200 released-views
+	$(ECO3_MAKE) GRADE=m64 released-views
 endif
 
 released-views: $(RELEASED_DIR)/grasse_prs.def
@@ -469,15 +482,19 @@ drc-windows: $(BUILD)/final/grasse_prs.def
 # build/g1200/signoff/grasse_prs_1200 for the 1.2 GHz grade.
 # All six layouts: release 1.0.1, ECO 1 on it (release 1.1), the 1.2 GHz
 # grade (release 1.2), ECO 2 on the grade (release 1.3), the low-power
-# layout (releases 1.4 and 1.4.1) and the derivative grasse_prs_m64
-# (release 1.5). Each whole run takes one to two and a half hours, most of
+# layout (releases 1.4 and 1.4.1), the derivative grasse_prs_m64
+# (releases 1.5 and 1.5.1), and ECO 3 on the last three (release 1.6). Each
+# whole run takes one to two and a half hours, most of
 # it in the gate-level runs, so they go side by side, three threads each.
 SIGNOFF_JOBS ?= 3
 # A whole run's own process took up to 7 GB, and with six side by side on a
 # 47 GB machine the kernel stopped one for memory, so at most
 # SIGNOFF_PARALLEL run at once, in the order below (longest first).
 SIGNOFF_PARALLEL ?= 4
-SIGNOFF_RUNS = signoff/grasse_prs_m64.toml:$(M64_SIGNOFF)/grasse_prs_m64 \
+SIGNOFF_RUNS = signoff/grasse_prs_m64_eco3.toml:$(DESIGN_ROOT)/build/m64_eco3/signoff/grasse_prs_m64_eco3 \
+  signoff/grasse_prs_lp_eco3.toml:$(DESIGN_ROOT)/build/lp_eco3/signoff/grasse_prs_lp_eco3 \
+  signoff/grasse_prs_1200_eco3.toml:$(DESIGN_ROOT)/build/1200_eco3/signoff/grasse_prs_1200_eco3 \
+  signoff/grasse_prs_m64.toml:$(M64_SIGNOFF)/grasse_prs_m64 \
   signoff/grasse_prs_lp.toml:$(LP_SIGNOFF)/grasse_prs_lp \
   signoff/grasse_prs_1200.toml:$(G1200_SIGNOFF)/grasse_prs_1200 \
   signoff/grasse_prs_1200_eco2.toml:$(G1200_SIGNOFF)/grasse_prs_1200_eco2 \
@@ -486,8 +503,9 @@ SIGNOFF_RUNS = signoff/grasse_prs_m64.toml:$(M64_SIGNOFF)/grasse_prs_m64 \
 G1200_SIGNOFF = $(DESIGN_ROOT)/build/g1200/signoff
 LP_SIGNOFF    = $(DESIGN_ROOT)/build/lp/signoff
 M64_SIGNOFF   = $(DESIGN_ROOT)/build/m64/signoff
-signoff: finish eco1 eco1-src grade1200 eco2 lp m64
-	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF) $(LP_SIGNOFF) $(M64_SIGNOFF)
+ECO3_SIGNOFF  = $(foreach name,lp 1200 m64,$(DESIGN_ROOT)/build/$(name)_eco3/signoff)
+signoff: finish eco1 eco1-src grade1200 eco2 lp m64 eco3
+	mkdir -p $(BUILD)/signoff $(G1200_SIGNOFF) $(LP_SIGNOFF) $(M64_SIGNOFF) $(ECO3_SIGNOFF)
 	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c \
 	  'set -- $$(echo RUN | tr : " "); echo "signoff: $$1 in $$2"; \
 	   signoff run $$1 -j $(SIGNOFF_JOBS) --out $$2 > $$2.log 2>&1; status=$$?; tail -1 $$2.log; exit $$status' \
@@ -498,24 +516,22 @@ signoff: finish eco1 eco1-src grade1200 eco2 lp m64
 	$(MAKE) eco2-own-checks
 	$(LP_MAKE) own-checks
 	$(M64_MAKE) own-checks
+	$(ECO3_MAKE) GRADE=lp own-checks
+	$(ECO3_MAKE) GRADE=1200 own-checks
+	$(ECO3_MAKE) GRADE=m64 own-checks
 	$(MAKE) views
 
-# The release bars on the three released layouts, release 1.4.1 (the
-# low-power layout) at 1.0625 GHz, release 1.3 (ECO 2 on the 1.2 GHz grade)
-# and release 1.5 (the derivative grasse_prs_m64), after make signoff.
-# eco1 is release 1.1's routed layout, the frozen start of grasse_prs_lp and
-# grasse_prs_m64.
-release: eco1 lp grade1200 eco2 m64
-	mkdir -p $(BUILD)/release $(DESIGN_ROOT)/build/lp/release $(DESIGN_ROOT)/build/m64/release
-	signoff run signoff/grasse_prs_lp.toml -j $(SIGNOFF_JOBS) --release --out $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp \
-	  > $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log 2>&1 & eco=$$!; \
-	signoff run signoff/grasse_prs_1200_eco2.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/grasse_prs_1200_eco2 \
-	  > $(BUILD)/release_grasse_prs_1200_eco2.log 2>&1 & eco2=$$!; \
-	signoff run signoff/grasse_prs_m64.toml -j $(SIGNOFF_JOBS) --release --out $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64 \
-	  > $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64.log 2>&1 & m64=$$!; \
-	status=0; wait $$eco || status=1; wait $$eco2 || status=1; wait $$m64 || status=1; \
-	tail -n 3 $(DESIGN_ROOT)/build/lp/release/grasse_prs_lp.log $(BUILD)/release_grasse_prs_1200_eco2.log \
-	  $(DESIGN_ROOT)/build/m64/release/grasse_prs_m64.log; exit $$status
+# The release bars on the three released layouts of release 1.6, ECO 3 on
+# the low-power layout, on the 1.2 GHz grade's ECO 2 and on the derivative,
+# after make signoff. Their [frozen] starts are the layouts they replace.
+RELEASE_CONFIGS = lp_eco3 1200_eco3 m64_eco3
+release: eco3 eco1 lp eco2 m64
+	@for name in $(RELEASE_CONFIGS); do mkdir -p $(DESIGN_ROOT)/build/$$name/release; done
+	@pids=; for name in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/grasse_prs_$$name.toml -j $(SIGNOFF_JOBS) --release --out $(DESIGN_ROOT)/build/$$name/release/grasse_prs_$$name \
+	    > $(DESIGN_ROOT)/build/$$name/release/grasse_prs_$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(RELEASE_CONFIGS); do tail -n 3 $(DESIGN_ROOT)/build/$$name/release/grasse_prs_$$name.log; done; exit $$status
 
 # RUNS THAT STAND FOR A LATER COMMIT
 # The whole and release-bar runs of make signoff and make release, from their
@@ -534,7 +550,8 @@ RELEASE_RUNS  = whole=signoff/grasse_prs.toml=$(BUILD)/signoff/grasse_prs \
 release-inputs:
 	$(PYTHON) flow/inputs_unchanged.py --base $(RELEASE_BASE) $(foreach run,$(RELEASE_RUNS),$(run)/report.json)
 
-EARLY_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,$(if $(filter lp m64,$(GRADE)),signoff/$(SIGNOFF_NAME).toml,signoff/grasse_prs.toml))
+EARLY_CONFIG = $(if $(ECO3),signoff/$(SIGNOFF_NAME).toml,$(EARLY_GRADE_CONFIG))
+EARLY_GRADE_CONFIG = $(if $(filter 1200,$(GRADE)),signoff/grasse_prs_1200.toml,$(if $(filter lp m64,$(GRADE)),signoff/$(SIGNOFF_NAME).toml,signoff/grasse_prs.toml))
 early: place
 	signoff run $(EARLY_CONFIG) --early $(BUILD)/place/grasse_prs.def
 
@@ -657,11 +674,14 @@ doc/images/units.png: $(BUILD)/final/grasse_prs.def
 	$(PYTHON) flow/unit_image.py --def $< $(addprefix --lef ,$(IMAGE_LEFS)) --out $(abspath $@)
 
 # The sign-off feed points follow the mesh of the final layout.
-power-sources: $(BUILD)/final/grasse_prs.def $(DESIGN_ROOT)/build/eco1/final/grasse_prs.def grade1200 lp
+power-sources: $(BUILD)/final/grasse_prs.def $(DESIGN_ROOT)/build/eco1/final/grasse_prs.def grade1200 lp eco3
 	$(PYTHON) flow/power_sources.py $(BUILD)/final/grasse_prs.def signoff/grasse_prs.toml
 	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/eco1/final/grasse_prs.def signoff/grasse_prs_eco1.toml
 	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/g1200/final/grasse_prs.def signoff/grasse_prs_1200.toml
 	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/lp/final/grasse_prs.def signoff/grasse_prs_lp.toml
+	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/lp_eco3/final/grasse_prs.def signoff/grasse_prs_lp_eco3.toml
+	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/1200_eco3/final/grasse_prs.def signoff/grasse_prs_1200_eco3.toml
+	$(PYTHON) flow/power_sources.py $(DESIGN_ROOT)/build/m64_eco3/final/grasse_prs.def signoff/grasse_prs_m64_eco3.toml
 
 ifeq ($(GRADE),)
 include eco/eco1.mk
@@ -671,3 +691,4 @@ endif
 include flow/grade1200.mk
 include flow/lp.mk
 include flow/m64.mk
+include eco/eco3.mk

@@ -1,0 +1,57 @@
+# ECO 3
+# The intake patch goes on the patched copy of each released layout, and each
+# is laid out anew in its grade's flow with ECO3=1 (eco/README.rst, ECO 3):
+# the 1.0625 GHz layout from build/lp/src, the 1.2 GHz one from ECO 2's copy
+# and the derivative from build/m64/src.
+ECO3_MAKE = $(MAKE) --no-print-directory ECO3=1
+
+ifeq ($(GRADE),)
+# eco3_copy,NAME,BASE,PATCH,BASE_DESIGN_JSON,BASE_INPUTS
+define eco3_copy
+$(DESIGN_ROOT)/build/$(1)/stamps/src.sum: $(3) $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3) $(5); } | sha256sum > $$@.$$$$$$$$ \
+	  && if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "$(1) src.sum: inputs changed"; fi
+
+$(DESIGN_ROOT)/build/$(1)/src/patched: $(DESIGN_ROOT)/build/$(1)/stamps/src.sum $(4)
+	rm -rf build/$(1)/src && mkdir -p build/$(1)/src
+	cd $(2) && cp -r rtl model tb tests $(DESIGN_ROOT)/build/$(1)/src/
+	patch -d build/$(1)/src -p1 --quiet --no-backup-if-mismatch < $(3)
+	$(PYTHON) build/$(1)/src/tests/gen_cases.py > build/$(1)/src/gen_cases.log 2>&1 || { tail -5 build/$(1)/src/gen_cases.log; exit 1; }
+	$(PYTHON) build/$(1)/src/model/test_model.py > build/$(1)/src/model_checks.log 2>&1 || { tail -5 build/$(1)/src/model_checks.log; exit 1; }
+	touch $$@
+
+$(DESIGN_ROOT)/build/$(1)/src/design.json: $(DESIGN_ROOT)/build/$(1)/src/patched eco/eco3_design_json.py
+	$(PYTHON) eco/eco3_design_json.py $(2)/design.json $(patsubst $(DESIGN_ROOT)/%,%,$(2)) build/$(1)/src > $$@.tmp && mv $$@.tmp $$@
+endef
+
+$(eval $(call eco3_copy,lp_eco3,$(DESIGN_ROOT)/build/lp/src,eco/lp_eco3.patch,$(LP_SRC)/design.json,eco/lp.patch eco/eco1.patch $(ECO1_FROZEN)))
+$(eval $(call eco3_copy,1200_eco3,$(DESIGN_ROOT)/build/eco2/src,eco/1200_eco3.patch,$(ECO2_SRC)/design.json,eco/eco2.patch eco/eco1.patch $(ECO1_FROZEN)))
+$(eval $(call eco3_copy,m64_eco3,$(DESIGN_ROOT)/build/m64/src,eco/m64_eco3.patch,$(M64_SRC)/design.json,eco/m64.patch eco/lp.patch eco/eco1.patch $(ECO1_FROZEN)))
+
+.PHONY: lp-eco3-src 1200-eco3-src m64-eco3-src lp-eco3 1200-eco3 m64-eco3 eco3 lp-eco3-% 1200-eco3-% m64-eco3-%
+lp-eco3-src: $(DESIGN_ROOT)/build/lp_eco3/src/design.json
+1200-eco3-src: $(DESIGN_ROOT)/build/1200_eco3/src/design.json
+m64-eco3-src: $(DESIGN_ROOT)/build/m64_eco3/src/design.json
+
+lp-eco3: lp-eco3-src
+	$(ECO3_MAKE) GRADE=lp finish
+
+1200-eco3: 1200-eco3-src
+	$(ECO3_MAKE) GRADE=1200 finish
+
+m64-eco3: m64-eco3-src
+	$(ECO3_MAKE) GRADE=m64 finish
+
+eco3: lp-eco3 1200-eco3 m64-eco3
+
+# lp-eco3-STAGE runs one stage of a layout: lp-eco3-place, 1200-eco3-timing ...
+lp-eco3-%: lp-eco3-src
+	$(ECO3_MAKE) GRADE=lp $*
+
+1200-eco3-%: 1200-eco3-src
+	$(ECO3_MAKE) GRADE=1200 $*
+
+m64-eco3-%: m64-eco3-src
+	$(ECO3_MAKE) GRADE=m64 $*
+endif
