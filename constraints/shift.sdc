@@ -20,9 +20,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # TEST CONTROLS
-# Shift: every flop takes its scan input, and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# scan_en and test_mode are left free, so that both inputs of every scan mux
+# are timed (shift and capture at 200 MHz) and both controls are timed into
+# the SE pins of the flops and clock gates. A constant, on the ports or on the
+# SE pins, stops timing into those pins, and with SE held high OpenSTA passes
+# only the falling edge of clk through the kit's clock gates.
 
 # PORT ELECTRICALS
 # The stated driver, a BUFx2, on every input. An integrator's driver may be
