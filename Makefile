@@ -57,6 +57,9 @@ BUILD         := $(DESIGN_ROOT)/build/$(ECO3_NAME)
 DESIGN_JSON   := build/$(ECO3_NAME)/src/design.json
 XCHECK_DESIGN := $(DESIGN_JSON)
 SIGNOFF_NAME  := grasse_prs_$(ECO3_NAME)
+ifeq ($(GRADE),1200)
+FLOW_CONFIG   := flow/config_1200_eco3.mk
+endif
 endif
 FLOW_CONFIG_FILES := $(sort flow/config.mk $(FLOW_CONFIG) $(GRADE_CONFIG_FILES))
 STAMPS      := $(BUILD)/stamps

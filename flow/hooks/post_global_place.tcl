@@ -151,6 +151,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr rank
   }
   set order [concat $down $up]
+  # With SCAN_TAIL_NORTHMOST set, the northernmost flop after the head ends
+  # the chain, where the last branch's northern end can lie beside a macro.
+  if {[info exists ::env(SCAN_TAIL_NORTHMOST)] && [llength $order] > 2} {
+    set rest [lrange $order 1 end]
+    set tail [lindex [lsort -integer -decreasing -index 2 $rest] 0]
+    set index [lsearch -exact $rest $tail]
+    set order [concat [list [lindex $order 0]] [lreplace $rest $index $index] [list $tail]]
+  }
   incr branch_links [expr {[llength $branches] - 1}]
   lappend lengths [llength $order]
 
