@@ -287,6 +287,25 @@ profile:
 	  || { tail -20 $$report.log; exit 1; }; \
 	cat $$report
 
+# RISING CLOCK EDGE AT EVERY REGISTER
+# In each mode, the register clock pins (SRAM clock pins included) of the
+# routed netlist that a rising clock edge reaches, in the OpenSTA that reads
+# the written SDC files, on the flow's SPEF at SS. Fails if any pin has none.
+REACH_DIR = $(CHECKS_DIR)/clock_reach
+.PHONY: clock-reach
+clock-reach:
+	@mkdir -p $(REACH_DIR)
+	@for file in $(FINAL_DIR)/grasse_prs.v $(FINAL_RESULTS)/6_final.spef; do \
+	  test -s $$file || { echo "clock-reach: missing $$file"; exit 1; }; \
+	done
+	@failed=0; for mode in func shift; do \
+	  REACH_LIBS='$(SLOW_CELLS) $(SRAM_LIBS)' REACH_NETLIST=$(FINAL_DIR)/grasse_prs.v REACH_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	    REACH_SDC=$(call mode_sdc,$$mode) REACH_MODE=$$mode REACH_REPORT=$(REACH_DIR)/$$mode.txt \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/clock_reach.tcl > $(REACH_DIR)/$$mode.log 2>&1 || failed=1; \
+	  grep "^clock_reach $$mode: [0-9]" $(REACH_DIR)/$$mode.log || { echo "clock-reach: no result in $(REACH_DIR)/$$mode.log"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "clock-reach: FAIL"; exit 1; fi; echo "clock-reach: PASS"
+
 # EQUIVALENCE OF THE PLACED NETLIST
 # EQUIV_STAGE=cts (or route, final) proves a later netlist the same way.
 EQUIV_STAGE ?= place

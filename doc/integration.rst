@@ -487,10 +487,8 @@ SPEF at SS, TT and FF, and the SDC of both modes (``flow/README.rst``).
   read, and the named pin lies within 2 ps of that mean at SS and FF. The
   files also set propagated clocks, which sign-off sets outside its SDC.
   The committed files beside them need the sign-off procedures to be read.
-- In the shift mode, 281 ports have no timed path in OpenSTA with either
-  file. Their registers take ``SI`` in that mode, or stand behind a clock
-  gate whose test enable is held high, through which OpenSTA passes only the
-  falling clock edge. The shift file therefore names a register that the
-  rising edge reaches in OpenSTA; a register picked by another timer left
-  every port untimed there.
+- The shift files hold neither ``scan_en`` nor ``test_mode``. Both inputs
+  of every scan mux are therefore timed at 200 MHz, shift and capture alike,
+  and both controls are timed into the ``SE`` pins of the scan flops and
+  clock gates. Every port has a timed path in that mode with either file.
 - The macro is flat, so there is no hierarchy inside it to time across.

@@ -6,6 +6,8 @@ from collections import Counter
 
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]+)\}\]")
 NUMBER = re.compile(r"(?<![\w.\[])-?\d+\.\d+(?![\w.])")
+# Modes in which every port must have a timed path
+EVERY_PORT_TIMED = {"shift"}
 
 
 def constraints(path):
@@ -102,6 +104,11 @@ for item in args.corners:
     if lost:
         failed.append(f"{corner}: {len(lost)} ports timed with the committed file have no timed path with the hand-off "
                       f"file: {' '.join(lost[:5])}")
+    if args.mode in EVERY_PORT_TIMED:
+        for name, untimed in (("hand-off", untimed_ours), ("committed", untimed_theirs)):
+            if untimed:
+                failed.append(f"{corner}: {len(untimed)} ports have no timed path with the {name} file: "
+                              f"{' '.join(sorted(untimed)[:5])}")
     examples = f" ({' '.join(sorted(untimed_ours)[:4])} ...)" if untimed_ours else ""
     lines.append(f"{args.mode} {corner}: ports without a timed path: {len(untimed_ours)} with the hand-off file"
                  f"{examples}, {len(untimed_theirs)} with the committed one")

@@ -7,10 +7,8 @@ read_spef $::env(VIEWS_SPEF)
 
 # The port delays are written against the register clock pin that the mean
 # arrival names, so the written file sources nothing. The file is read as at
-# sign-off, after the parasitics and in OpenSTA. In the shift mode OpenSTA
-# passes only the falling clock edge through a clock gate whose SE is held
-# high, and a pin chosen in another timer can have no rising arrival here,
-# which leaves every port unconstrained.
+# sign-off, after the parasitics and in OpenSTA, so that the pin is the one
+# that OpenSTA finds nearest the mean.
 # The scan controls are held as at sign-off.
 unset -nocomplain ::env(SCAN_CONTROLS_FREE) ::env(INPUT_HOLD_IDEAL)
 set ::clock_tree_built 1
