@@ -48,7 +48,7 @@ s_axi_rdata         out    32     axi_clk   north
 s_axi_rresp         out    2      axi_clk   north
 irq                 out    1      axi_clk   north   level interrupt (900 ps)
 scan_en             in     1      clk       north   scan shift enable
-test_mode           in     1      clk       north   holds the AXI clock gate open
+test_mode           in     1      clk       north   holds the AXI and SRAM clock gates open
 scan_in             in     16     clk       north   chain heads
 scan_out            out    16     clk       north   chain tails
 ==================  =====  =====  ========  ======  ==============================================
@@ -97,19 +97,24 @@ registers, so they complete with OKAY during a core reset; only their
 writes need the core.
 
 - ``CONTROL``: a write while any entry is valid is refused with SLVERR.
+  ``NUMEROLOGY`` must not change while ``STATUS.CONTEXT_BUSY`` is non-zero.
 - ``DOORBELL``: a write starts an evaluation for the slot in bits 16:0
   (bits 31:17 are ignored). It is refused
   with SLVERR, and nothing starts, while the core is in reset, while an
   evaluation runs, or when the slot is ``SLOTS`` or more.
-- ``IRQ_STATUS``: writing 1 to a bit clears it; an event in the same cycle
-  keeps it set. ``RESULT`` is set by a result word that enters the result
-  queue, in revision 0 by every word and from revision 1 on only by a word
-  with MISSED clear. A MISSED word then sets no ``RESULT``, and firmware
-  learns of the miss from ``MISS``, which is set when the context closes.
+- ``IRQ_STATUS``: writing 1 to a bit clears it. The clear acts at the first
+  ``clk`` edge after the AXI edge at which ``s_axi_bvalid`` rises; an event
+  at that edge keeps the bit set. ``RESULT`` is set by a result word that
+  enters the result queue, in revision 0 by every word and from revision 1
+  on only by a word with MISSED clear. A MISSED word then sets no
+  ``RESULT``, and firmware learns of the miss from ``MISS``, which is set
+  when the context closes.
 - ``STATUS``: the bits are levels of the core domain, sampled when the read
-  completes. ``RESULT_FULL`` (revision 2 on) is 1 while the result queue
-  holds four words, so that new occasions may be dropped because results are
-  not taken, and 0 otherwise. It is 0 after a core reset. Revisions 0 and 1
+  completes. ``IFFT_BUSY`` is 1 from the end of a symbol's intake until its
+  last window tap has left the IFFT, and 0 when no symbol is there.
+  ``RESULT_FULL`` (revision 2 on) is 1 while the result queue holds four
+  words, so that new occasions may be dropped because results are not
+  taken, and 0 otherwise. It is 0 after a core reset. Revisions 0 and 1
   read 0 in bit 2.
 - ``INFO.REVISION``: 0 in releases 1.0 and 1.0.1, 1 in release 1.1 (ECO 1)
   and in the 1.2 GHz layout of release 1.2, and 2 in release 1.3 (ECO 2 on
@@ -118,8 +123,8 @@ writes need the core.
 - ``TW_DATA2``: the write stores ``{TW_DATA2, TW_DATA1, TW_DATA0}`` in bits
   95:0 of twiddle word ``TW_INDEX`` (bits 127:96 are written as zero) and
   increments ``TW_INDEX`` modulo 256. In core reset it is refused with
-  SLVERR, nothing is stored, and ``TW_INDEX`` holds. The twiddle RAM cannot
-  be read back.
+  SLVERR, nothing is stored, the ``TW_DATA2`` register included, and
+  ``TW_INDEX`` holds. The twiddle RAM cannot be read back.
 - A write to the resource table or to ``CONTROL`` while an evaluation runs
   is held until it ends.
 

@@ -79,15 +79,19 @@ reports progress with single-cycle pulses.
 ===================  ======  ===================================================
 Signal               Dir     Meaning
 ===================  ======  ===================================================
-eval_busy            to D    an evaluation runs; the intake takes no beat
-lookup_entry/slot/   to S    the tag of a first beat, from intake registers
-symbol
-lookup_hit, _ctx     to D    combinational answer: an open context accepts it
-lookup_re_count,     to D    that context's N_RE, SEQUENCE_ID, ``ns`` of its
-_sequence_id, _ns,           current slot and WINDOW_START
+eval_start           to D    an evaluation starts at this edge; ``re_ready``
+                             falls with it
+eval_busy            to D    an evaluation runs; the intake starts no symbol
+lookup_valid,        to S    the tag of a first beat, from the input register
+_entry, _slot,               in the cycle after the port took it
+_symbol
+lookup_hit, _ctx,    to D    combinational answer: an open context accepts
+_ns                          the symbol, and the ``ns`` of its current slot
+start_ctx            to S    the context of the symbol at the head of the
+                             intake
+start_re_count,      to D    that context's N_RE, SEQUENCE_ID and WINDOW_START
+_sequence_id,
 _window_start
-sym_start, _ctx,     to S    the intake begins a symbol for the context (same
-_symbol                      cycle as the hit; never while ``eval_busy``)
 sym_abandon, _ctx    to S    the intake abandons the context's current symbol
 p5_start, p5_ctx     to S    pass 5 of a symbol of the context begins
 p5_discard,          to D    combinational answer: the context is missed, or
@@ -100,8 +104,16 @@ power, _peak_tap,
 _first_tap
 ===================  ======  ===================================================
 
-A context counts its symbols in flight (started, not yet done or abandoned)
-and is drained when that count is zero.
+A symbol is accepted when its first beat is looked up, one cycle after the
+port takes it. The lookup updates the context at once (last symbol seen,
+partial on a gap, closing on the last symbol of the last repetition), and
+the answer travels with the beat through the skid register until its symbol
+starts. ``re_ready`` falls at the edge at which ``eval_busy`` rises, so the
+last beat taken ahead of an evaluation is looked up in the evaluation's
+first step, which changes no context. A context counts its symbols in flight
+(accepted, not yet done or abandoned) and is drained when that count is
+zero. Releases before ECO 3 look a first beat up only when it reaches the
+head of the intake outside an evaluation, and count a symbol from its start.
 
 IFFT banks
 ----------
@@ -195,11 +207,9 @@ Clock gates
 ~~~~~~~~~~~
 
 Each of the twelve SRAMs has its own ``prs_clock_gate`` behind its own
-enable, and ``test_mode`` opens every one of them, as in release 1.4.1. The
-specification (Clocks) says that ``scan_en`` holds every gate but the AXI
-one open in shift; the SRAM gates added by the power patch take
-``test_mode`` instead, and in the shift mode both are high, so every SRAM is
-clocked in every shift cycle. The wrapper's both-edge assertion is kept
+enable, and ``test_mode`` opens every one of them, as in release 1.4.1 and
+as the specification (Clocking) says. In the shift mode both ``test_mode``
+and ``scan_en`` are high, so every SRAM is clocked in every shift cycle. The wrapper's both-edge assertion is kept
 for each half: an access seen at a rising edge must show a rising clock at
 that half's macro before the next falling edge. The two gates of one RAM
 take the same enable; the wrapper instantiates the gate cell twice, and the

@@ -102,8 +102,15 @@ Evaluation
 
 A doorbell starts an evaluation. With ``C`` candidates among ``N`` entries
 it takes about ``38 + 19N + (C + 1)(N + 2) + 5C`` cycles, 1,264 with every
-one of 24 entries a candidate. While it runs, ``re_ready`` is low and
-``STATUS.EVAL_BUSY`` is set. Its steps, in order:
+entry a candidate. ``N`` is ``NUM_ENTRIES`` (24), whatever number of entries
+is valid. While it runs, ``re_ready`` is low and ``STATUS.EVAL_BUSY`` is set.
+With ``aclken`` high in every other cycle, the latest ``clk`` edge at which
+``re_ready`` is still high is ``T+5``, where ``T`` is the edge of the
+``DOORBELL`` write handshake. Every beat taken while ``re_ready`` is high is
+matched against the contexts as they stood before the evaluation. Releases
+before 1.6 keep ``re_ready`` high to ``T+6`` and match a first beat taken at
+``T+5`` or ``T+6``, or held in the intake for a bank set, only after the
+evaluation. Its steps, in order:
 
 1. Every open context whose deadline slot is earlier than ``n`` is closed as
    missed. ``MISS_COUNT`` counts it and ``IRQ_STATUS.MISS`` is set.
@@ -131,7 +138,8 @@ An evaluation that sees the AXI domain in reset stops at that point. What
 it has already decided stands (step 1 always completes), nothing further is
 allocated, moved or dropped, and ``IRQ_STATUS.EVAL_DONE`` is not set. A
 second doorbell for the slot that a context already holds leaves that
-context as it is.
+context as it is, unless its candidate is now dropped, when the drop rule of
+step 3 applies.
 
 Occasion contexts
 -----------------
@@ -202,7 +210,10 @@ last beat are ignored.
   up as above.
 
 ``re_ready`` is low during core reset, during an evaluation, and while no
-IFFT bank set is free for a new symbol.
+IFFT bank set is free for a new symbol and no beat of the current symbol is
+due. For the last it falls in the second cycle after the start that takes
+the last free set, so a first beat taken in the first cycle waits in the
+intake, already looked up, until a set is free.
 
 Gold sequence and correlator
 ----------------------------
@@ -342,8 +353,10 @@ Clocking
 One clock, ``clk``, enters the macro. ``axi_clk`` is ``clk`` gated by the
 input ``aclken`` in an integrated clock gate. ``aclken`` is high in every
 other core cycle, in the cycle whose closing edge is an AXI clock edge, so
-``axi_clk`` has edges 1, 2 and 5 of ``clk``. Every path between the domains
-is a synchronous path of one core period.
+``axi_clk`` rises at every other rising edge of ``clk`` (edges 1, 2 and 5 in
+SDC's count of both edges). ``aclken`` may also be held low for longer,
+which stops the AXI domain. Every path between the domains is a synchronous
+path of one core period.
 
 - The core keeps a registered copy of ``aclken`` and acts on an AXI-domain
   request only in the core cycle that follows an AXI edge, so a request held
@@ -351,9 +364,10 @@ is a synchronous path of one core period.
 - Nothing crosses from the core to the AXI domain as a pulse. Counters and
   interrupt status are core-domain levels that AXI reads sample. ``irq`` is an
   AXI-domain register of ``|(IRQ_STATUS & IRQ_ENABLE)``.
-- In the shift mode ``test_mode`` holds the AXI clock gate open and
-  ``scan_en`` holds every other clock gate open, so every flop shifts on
-  ``clk``. Every flop except the SRAMs' is scanned, in 16 chains.
+- In the shift mode ``test_mode`` holds the AXI clock gate and, from
+  release 1.4 on, the SRAM clock gates open, and ``scan_en`` every other
+  clock gate, so every flop shifts on ``clk``. Every flop except the SRAMs'
+  is scanned, in 16 chains.
 
 Resets
 ------

@@ -366,3 +366,74 @@ The count with two words held is still not checked.
 The frozen bench passes on the frozen RTL, and the bench of release 1.1 on
 its copy, in the whole runs of those releases (``rel13_101_whole`` and
 ``rel13_eco1_whole``).
+
+ECO 3
+=====
+
+ECO 3 mends the RE intake of the three released layouts (release 1.6). A
+FIRST beat that the RE port takes is looked up in the cycle after it is
+taken, against the contexts as they stood, and its symbol is accepted
+there. ``re_ready`` falls at the edge that starts an evaluation, so the
+last beat taken ahead of it is looked up while the evaluation's first step
+runs, and that step changes no context. Before ECO 3 a beat taken in that
+cycle, or one that waited in the intake for a bank set, was looked up only
+after the evaluation had moved, closed or missed its context, and its
+symbol was discarded. The specification (Evaluation, RE intake) and the
+microarchitecture notes (Scheduler and datapath) give the behaviour.
+
+How it is built
+---------------
+
+One patch for each released layout goes on that layout's patched copy, into
+a copy of its own:
+
+=======================  ===========================  =====================  =============================
+Patch                    On the copy of               Copy and layout        Sign-off configuration
+=======================  ===========================  =====================  =============================
+``lp_eco3.patch``        ``build/lp/src`` (1.4.1)     ``build/lp_eco3``      ``grasse_prs_lp_eco3``
+``1200_eco3.patch``      ``build/eco2/src`` (1.3)     ``build/1200_eco3``    ``grasse_prs_1200_eco3``
+``m64_eco3.patch``       ``build/m64/src`` (1.5.1)    ``build/m64_eco3``     ``grasse_prs_m64_eco3``
+=======================  ===========================  =====================  =============================
+
+The three RTL changes are the same. The copies are made by ``make
+lp-eco3-src``, ``1200-eco3-src`` and ``m64-eco3-src``, which also generate
+the cases again from the patched generator and run the model's checks.
+Each copy is laid out anew by its grade's flow, settings and hooks with
+``ECO3=1`` (``make lp-eco3``, ``1200-eco3``, ``m64-eco3``; a stage alone
+with ``make lp-eco3-place`` and so on). The older copies, layouts and
+configurations are unchanged.
+
+No ECO on the routed databases was tried. The mend moves the lookup to the
+input register, holds its answer with the beat in the input and skid
+registers and splits the scheduler's lookup multiplexers in two. Synthesis
+of the patched copies gives 14 to 22 more sequential cells and 460 to 1,470
+more cells than the layouts they replace, against 36 spare flops and 468
+spare gates in 36 clusters over the die.
+
+Each configuration includes the locked limits of its name, which hold it to
+those of the layout it replaces, and its ``[frozen]`` table keeps ports,
+pins, pin order and outline against that layout's routed DEF.
+
+Bench
+-----
+
+The first-beat cases go at the end of the ``backpressure`` run, after a
+core reset, since the design check allows twelve runs. They are the four
+cases of the statement of the fault, A to D, with D both dropped and
+missed. The bench writes ``DOORBELL`` while it offers a burst whose first
+beat is taken a given number of edges after the write's handshake edge T,
+checks that every FIRST beat of a burst is taken at the first edge it is
+offered, and checks that a MISSED word waits for the symbols its context
+accepted. The generator applies a beat that the port takes with
+``re_ready`` high to the model ahead of the doorbell, and every expected
+word comes from the model.
+
+On the unmended copies the run fails with nine failures, the same in all
+three: case A's word partial with one symbol's power, case B's word
+partial, case C's word MISSED with ``MISS_COUNT`` 1 (and two register reads
+that follow from it), case D's word without symbol 1's power, and the
+missed word of D leaving 23 cycles after the last beat where the bench
+requires 1,280. The first beat at T+4 passes on both. On the mended copies
+every run passes, and ``re_ready`` is last high at T+5 after the doorbell
+handshake (T+6 before). A first beat aimed at T+0 or T+7, and a doorbell
+written while ``re_ready`` is low, each fail the aimed write.
