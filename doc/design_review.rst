@@ -273,6 +273,30 @@ Findings
      - Release 1.1's bench on the derivative's copy (``registers`` and the
        twiddle load in ``workload``), unchanged.
 
+   * - E3-R1
+     - minor
+     - ECO 3's first patch still held an abandon while an evaluation ran.
+       With all eight contexts busy and a closing context waiting for its
+       only symbol, a stray FIRST beat taken at T+5 after ``DOORBELL`` 11
+       abandoned that symbol only after the evaluation, which found no free
+       context and dropped entry 1 (``DROP_COUNT[1]`` 1, ``IRQ_STATUS``
+       0x1B); the specification has the beat come first and the freed
+       context allocated (``IRQ_STATUS`` 0x19).
+     - The abandon no longer waits for the evaluation.
+     - The fifth first-beat case of ``backpressure`` in the ECO 3 copies,
+       which fails on the first patch and on every release before 1.6.
+   * - E3-R2
+     - minor
+     - The specification's ``re_ready`` sentence (RE intake), as first
+       rewritten for ECO 3, was false at the cycle level: ``re_ready`` is
+       high in the cycle that takes in a symbol's last beat with no bank
+       set free, and low in cycles the sentence did not list (while the
+       reference sequence loads, while the skid register is full, the cycle
+       after an evaluation).
+     - Sentence rewritten from the RTL's ready term.
+     - The traces of the review's directed cases; the T+5 figure on every
+       aimed doorbell of ``backpressure``.
+
 Status
 ------
 
@@ -344,3 +368,14 @@ bench check at NUM_ENTRIES 24 (commit of the bench, run ``so_bench``).
   1.49% on VDD and 1.48% on VSS against 3%, with release 1.4.1 at 1.47%.
 - M64-R6, M64-R7, M64-R8: closed in the plan and the run record; scan shift
   passes through all 16 chains of the derivative's netlist.
+- E3-R1, E3-R2: the intake mend of ECO 3 was read against the statement of
+  the fault, the specification and the patch by a reading that took no part
+  in writing it, which worked the intake's hazards through the mended RTL
+  cycle by cycle and in directed bench cases (skid and input both holding
+  first beats across an evaluation, an abandon at T+4 and T+5, a core reset
+  with a looked-up beat held, the in-flight count, a context moved, closed,
+  missed or freed between lookup and start, a missed beat held, the order
+  rule, a stray beat, the evaluation time, throughput and latency). Both
+  rows are closed: E3-R1 by the RTL change and its bench case, E3-R2 in the
+  specification. The in-flight count reached at most 3 of its 7 over every
+  run, and no other fault was shown.

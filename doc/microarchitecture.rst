@@ -110,7 +110,10 @@ partial on a gap, closing on the last symbol of the last repetition), and
 the answer travels with the beat through the skid register until its symbol
 starts. ``re_ready`` falls at the edge at which ``eval_busy`` rises, so the
 last beat taken ahead of an evaluation is looked up in the evaluation's
-first step, which changes no context. A context counts its symbols in flight
+first step, which changes no context. A first beat that arrives before the
+current symbol is complete abandons that symbol at once, during an
+evaluation too, so that evaluation can allocate a context that it frees. A
+context counts its symbols in flight
 (accepted, not yet done or abandoned) and is drained when that count is
 zero. Releases before ECO 3 look a first beat up only when it reaches the
 head of the intake outside an evaluation, and count a symbol from its start.

@@ -209,11 +209,14 @@ last beat are ignored.
   ``ABANDON_COUNT``, ``IRQ_STATUS.ABANDON``). The new beat is then looked
   up as above.
 
-``re_ready`` is low during core reset, during an evaluation, and while no
-IFFT bank set is free for a new symbol and no beat of the current symbol is
-due. For the last it falls in the second cycle after the start that takes
-the last free set, so a first beat taken in the first cycle waits in the
-intake, already looked up, until a set is free.
+``re_ready`` is low during core reset and from the edge that starts an
+evaluation to the cycle after it ends. Otherwise it is high while an IFFT
+bank set is free or a beat of the current symbol is due, except in the two
+cycles after each symbol start, while the reference sequence loads, and
+while the skid register is full. It stays high in the cycle in which the
+intake takes in the last beat of a symbol, so one more beat can be taken
+then. A first beat taken then waits in the intake, already looked up, until
+a set is free.
 
 Gold sequence and correlator
 ----------------------------

@@ -420,7 +420,9 @@ Bench
 The first-beat cases go at the end of the ``backpressure`` run, after a
 core reset, since the design check allows twelve runs. They are the four
 cases of the statement of the fault, A to D, with D both dropped and
-missed. The bench writes ``DOORBELL`` while it offers a burst whose first
+missed, and a fifth from the review of the mend: with every context busy, a
+stray first beat taken at T+5 abandons the only symbol of a closing context,
+and the evaluation must allocate that context to the next occasion. The bench writes ``DOORBELL`` while it offers a burst whose first
 beat is taken a given number of edges after the write's handshake edge T,
 checks that every FIRST beat of a burst is taken at the first edge it is
 offered, and checks that a MISSED word waits for the symbols its context
@@ -428,12 +430,14 @@ accepted. The generator applies a beat that the port takes with
 ``re_ready`` high to the model ahead of the doorbell, and every expected
 word comes from the model.
 
-On the unmended copies the run fails with nine failures, the same in all
-three: case A's word partial with one symbol's power, case B's word
-partial, case C's word MISSED with ``MISS_COUNT`` 1 (and two register reads
-that follow from it), case D's word without symbol 1's power, and the
-missed word of D leaving 23 cycles after the last beat where the bench
-requires 1,280. The first beat at T+4 passes on both. On the mended copies
-every run passes, and ``re_ready`` is last high at T+5 after the doorbell
-handshake (T+6 before). A first beat aimed at T+0 or T+7, and a doorbell
+On the unmended copies the run fails in every case, the same in all three:
+case A's word partial with one symbol's power, case B's word partial, case
+C's word MISSED with ``MISS_COUNT`` 1 (and two register reads that follow
+from it), case D's word without symbol 1's power, the missed word of D
+leaving 23 cycles after the last beat where the bench requires 1,280, and
+the fifth case's occasion dropped (``DROP_COUNT[1]`` 1, no word). The first
+beat at T+4 passes on both. A first version of the mend, whose abandon
+still waited for the evaluation to end, failed the fifth case alone (seven
+failures). On the mended copies every run passes, and ``re_ready`` is last
+high at T+5 after the doorbell handshake (T+6 before). A first beat aimed at T+0 or T+7, and a doorbell
 written while ``re_ready`` is low, each fail the aimed write.

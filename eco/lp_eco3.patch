@@ -5,7 +5,8 @@ evaluation (doc/microarchitecture.rst, Scheduler and datapath).
 
 - prs_intake.sv: the lookup moves from the head of the intake to the input
   register; its answer (hit, context, ns) travels with the beat through the
-  skid register until the symbol starts.
+  skid register until the symbol starts. A FIRST beat in mid-symbol
+  abandons that symbol at once, also during an evaluation.
 - prs_scheduler.sv: a symbol is accepted, and counted in flight, at its
   lookup, not at its start; the start reads N_RE, SEQUENCE_ID and
   WINDOW_START of the held context; eval_start drops re_ready.
@@ -188,7 +189,7 @@ evaluation (doc/microarchitecture.rst, Scheduler and datapath).
    // SYMBOL FRAMING
    logic        active_q;            // more beats of the current symbol due
    logic [7:0]  beat_q;              // index of the next beat
-@@ -118,15 +164,15 @@
+@@ -118,16 +164,18 @@
    logic        gold_loading;
  
    assign last_beat         = 8'((re_count_q - 11'd1) >> 2);
@@ -199,15 +200,19 @@ evaluation (doc/microarchitecture.rst, Scheduler and datapath).
    assign corr_move = corr_valid_q & gold_ready & ~do_abandon;
    assign corr_free = ~corr_valid_q | corr_move;
  
++  // A FIRST beat in mid-symbol abandons that symbol even during an
++  // evaluation, since the port took it before the evaluation began.
    assign lookup_allowed = head_valid & head_first & ~active_q & ~eval_busy & ~abandon_q;
 -  assign do_start       = lookup_allowed & lookup_hit & intake_set_ready & corr_free;
 -  assign do_miss        = lookup_allowed & ~lookup_hit;
+-  assign do_abandon     = head_valid & head_first & active_q & ~eval_busy;
 +  assign do_start       = lookup_allowed & head_hit & intake_set_ready & corr_free;
 +  assign do_miss        = lookup_allowed & ~head_hit;
-   assign do_abandon     = head_valid & head_first & active_q & ~eval_busy;
++  assign do_abandon     = head_valid & head_first & active_q;
    assign do_next        = head_valid & ~head_first & active_q & corr_free;
    assign do_stray       = head_valid & ~head_first & ~active_q;
-@@ -163,22 +209,24 @@
+   assign consume        = do_start | do_miss | do_next | do_stray;
+@@ -163,22 +211,24 @@
  
    always_ff @(posedge clk) begin
      if (do_start) begin
@@ -236,7 +241,7 @@ evaluation (doc/microarchitecture.rst, Scheduler and datapath).
                           & (intake_set_ready | active_next);
  
    always_ff @(posedge clk) begin
-@@ -196,8 +244,8 @@
+@@ -196,8 +246,8 @@
      .clk           (clk),
      .rst_n         (rst_n),
      .start         (do_start),
@@ -247,7 +252,7 @@ evaluation (doc/microarchitecture.rst, Scheduler and datapath).
      .symbol        (head_tag[9:6]),
      .cancel        (do_abandon),
      .advance       (corr_move),
-@@ -278,12 +326,10 @@
+@@ -278,12 +328,10 @@
  
    // OUTPUTS
    assign re_ready                 = ready_q;
@@ -685,7 +690,7 @@ evaluation (doc/microarchitecture.rst, Scheduler and datapath).
      case.res_ready(0)
      case.check_status()
      return case
-@@ -1402,6 +1435,105 @@
+@@ -1402,6 +1435,128 @@
      return case
  
  
@@ -786,6 +791,29 @@ evaluation (doc/microarchitecture.rst, Scheduler and datapath).
 +            word = result_of(case, 0, slot)
 +            assert word["partial"] and word["missed"]
 +        case.check_status()
++
++    # the only symbol of a closing context abandoned by a first beat taken at
++    # T+5 while every context is busy: the evaluation finds that context free
++    case.core_reset()
++    for index in range(len(case.model.entries)):
++        if case.model.entries[index].valid:
++            case.disable(index)
++    case.set_entry(0, entry(layer=0, priority=0, repetitions=1, start_symbol=0, num_symbols=1, comb=WHOLE_COMB,
++                            prb_count=WHOLE_PRB, period=100, slot_offset=10, deadline=50))
++    for index in range(2, 9):
++        case.set_entry(index, entry(layer=0, repetitions=1, start_symbol=index, num_symbols=1, comb=12, prb_count=4,
++                                    period=100, slot_offset=10, deadline=50, sequence_id=100 + index))
++    case.set_entry(1, entry(layer=1, repetitions=1, start_symbol=9, num_symbols=1, comb=12, prb_count=4,
++                            period=100, slot_offset=11, deadline=5, sequence_id=61))
++    case.doorbell(10)
++    case.send(case.symbol_beats(0, 10, 0)[:8])
++    case.aimed_doorbell(11, [(prs.make_tag(True, 20, 0, 11), [(0, 0)] * 4)], 5)
++    case.occasion_symbols(1, 11)
++    case.wait_results()
++    word = result_of(case, 1, 11)
++    assert word["context"] == 0 and not word["partial"] and not word["missed"]
++    case.check_read(prs.DROP_COUNT_BASE + 4, 0, 0xFFFF, "DROP_COUNT[1] 0, context 0 freed by the abandon at T+5")
++    case.check_status()
 +
 +
  RUNS = [run_workload, run_latency, run_priority, run_repetitions, run_core_reset, run_axi_reset,
