@@ -29,7 +29,7 @@ $(eval $(call eco3_copy,lp_eco3,$(DESIGN_ROOT)/build/lp/src,eco/lp_eco3.patch,$(
 $(eval $(call eco3_copy,1200_eco3,$(DESIGN_ROOT)/build/eco2/src,eco/1200_eco3.patch,$(ECO2_SRC)/design.json,eco/eco2.patch eco/eco1.patch $(ECO1_FROZEN)))
 $(eval $(call eco3_copy,m64_eco3,$(DESIGN_ROOT)/build/m64/src,eco/m64_eco3.patch,$(M64_SRC)/design.json,eco/m64.patch eco/lp.patch eco/eco1.patch $(ECO1_FROZEN)))
 
-.PHONY: lp-eco3-src 1200-eco3-src m64-eco3-src lp-eco3 1200-eco3 m64-eco3 eco3 lp-eco3-% 1200-eco3-% m64-eco3-%
+.PHONY: eco3-images lp-eco3-src 1200-eco3-src m64-eco3-src lp-eco3 1200-eco3 m64-eco3 eco3 lp-eco3-% 1200-eco3-% m64-eco3-%
 lp-eco3-src: $(DESIGN_ROOT)/build/lp_eco3/src/design.json
 1200-eco3-src: $(DESIGN_ROOT)/build/1200_eco3/src/design.json
 m64-eco3-src: $(DESIGN_ROOT)/build/m64_eco3/src/design.json
@@ -54,4 +54,32 @@ lp-eco3-%: lp-eco3-src
 
 m64-eco3-%: m64-eco3-src
 	$(ECO3_MAKE) GRADE=m64 $*
+endif
+
+# PICTURES
+# Each routed layout of ECO 3, at 1.0625 GHz with its SRAM clock gates and
+# spare clusters, at 1.2 GHz as the grade's own picture
+ifeq ($(GRADE),)
+eco3_spares = $(DESIGN_ROOT)/build/$(1)/orfs/reports/asap7/grasse_prs/base/spares.txt
+
+doc/images/layout_lp_eco3.png: $(DESIGN_ROOT)/build/lp_eco3/final/grasse_prs.def flow/lp_image.py
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/lp_image.py --def $< --spares $(call eco3_spares,lp_eco3) \
+	  $(addprefix --lef ,$(IMAGE_LEFS)) --title 'Routed layout of ECO 3 at 1.0625 GHz (grasse_prs_lp_eco3)' \
+	  --layout 'ECO 3 layout grasse_prs_lp_eco3' $(abspath $@)
+
+doc/images/layout_1200_eco3.png: $(DESIGN_ROOT)/build/1200_eco3/final/grasse_prs.def flow/save_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(IMAGE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.4 IMAGE_SIGNALS_ONLY=1 \
+	  openroad -exit -no_init flow/save_image.tcl > $(DESIGN_ROOT)/build/1200_eco3/final/layout_image.log 2>&1 \
+	  || { tail -5 $(DESIGN_ROOT)/build/1200_eco3/final/layout_image.log; exit 1; }
+
+doc/images/layout_m64_eco3.png: $(DESIGN_ROOT)/build/m64_eco3/final/grasse_prs.def flow/lp_image.py
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/lp_image.py --def $< --spares $(call eco3_spares,m64_eco3) \
+	  $(addprefix --lef ,$(M64_IMAGE_LEFS)) --sram-gates 12 --gate-pattern $(M64_GATES) --label-srams \
+	  --title 'Routed layout of ECO 3 on the derivative (grasse_prs_m64_eco3)' \
+	  --layout 'ECO 3 layout grasse_prs_m64_eco3' $(abspath $@)
+
+eco3-images: doc/images/layout_lp_eco3.png doc/images/layout_1200_eco3.png doc/images/layout_m64_eco3.png
 endif
