@@ -41,6 +41,20 @@ grasse_prs_1200_eco2,setup_slack_ns,0.055904
 grasse_prs_1200_eco2,synth_cells,48200
 grasse_prs_1200_eco2,timed_endpoints,43474
 grasse_prs_1200_eco2,wire_length_um,498267
+grasse_prs_1200_eco3,bench_latency_cycles,1587
+grasse_prs_1200_eco3,bench_symbol_cycles,1316
+grasse_prs_1200_eco3,cell_area_um2,8466.15
+grasse_prs_1200_eco3,core_area_um2,23720.5
+grasse_prs_1200_eco3,die_area_um2,26539
+grasse_prs_1200_eco3,excepted_endpoints,0
+grasse_prs_1200_eco3,exceptions,2
+grasse_prs_1200_eco3,hold_slack_ns,0.00866
+grasse_prs_1200_eco3,period_ns,0.833
+grasse_prs_1200_eco3,power_mw,86.3537
+grasse_prs_1200_eco3,setup_slack_ns,0.042668
+grasse_prs_1200_eco3,synth_cells,48954
+grasse_prs_1200_eco3,timed_endpoints,54242
+grasse_prs_1200_eco3,wire_length_um,500731
 grasse_prs_eco1,bench_latency_cycles,1587
 grasse_prs_eco1,bench_symbol_cycles,1316
 grasse_prs_eco1,cell_area_um2,8312.19
@@ -69,6 +83,20 @@ grasse_prs_lp,setup_slack_ns,0.060739
 grasse_prs_lp,synth_cells,44691
 grasse_prs_lp,timed_endpoints,43674
 grasse_prs_lp,wire_length_um,493382
+grasse_prs_lp_eco3,bench_latency_cycles,1587
+grasse_prs_lp_eco3,bench_symbol_cycles,1316
+grasse_prs_lp_eco3,cell_area_um2,8210.6
+grasse_prs_lp_eco3,core_area_um2,23720.5
+grasse_prs_lp_eco3,die_area_um2,26539
+grasse_prs_lp_eco3,excepted_endpoints,0
+grasse_prs_lp_eco3,exceptions,2
+grasse_prs_lp_eco3,hold_slack_ns,0.008074
+grasse_prs_lp_eco3,period_ns,0.941
+grasse_prs_lp_eco3,power_mw,64.2373
+grasse_prs_lp_eco3,setup_slack_ns,0.07766
+grasse_prs_lp_eco3,synth_cells,46296
+grasse_prs_lp_eco3,timed_endpoints,54515
+grasse_prs_lp_eco3,wire_length_um,498940
 grasse_prs_m64,bench_latency_cycles,1587
 grasse_prs_m64,bench_symbol_cycles,1316
 grasse_prs_m64,cell_area_um2,8176
@@ -83,3 +111,17 @@ grasse_prs_m64,setup_slack_ns,0.056722
 grasse_prs_m64,synth_cells,44693
 grasse_prs_m64,timed_endpoints,43718
 grasse_prs_m64,wire_length_um,497867
+grasse_prs_m64_eco3,bench_latency_cycles,1587
+grasse_prs_m64_eco3,bench_symbol_cycles,1316
+grasse_prs_m64_eco3,cell_area_um2,8213.25
+grasse_prs_m64_eco3,core_area_um2,23720.5
+grasse_prs_m64_eco3,die_area_um2,26539
+grasse_prs_m64_eco3,excepted_endpoints,0
+grasse_prs_m64_eco3,exceptions,2
+grasse_prs_m64_eco3,hold_slack_ns,0.009656
+grasse_prs_m64_eco3,period_ns,0.941
+grasse_prs_m64_eco3,power_mw,68.7469
+grasse_prs_m64_eco3,setup_slack_ns,0.066892
+grasse_prs_m64_eco3,synth_cells,45892
+grasse_prs_m64_eco3,timed_endpoints,54561
+grasse_prs_m64_eco3,wire_length_um,492994
