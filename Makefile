@@ -50,10 +50,12 @@ GRADE_PLACE_HOOKS :=
 endif
 # ECO3=1 takes a released layout's grade (lp, 1200 or m64) through its stages
 # again from the copy that the intake patch makes (eco/eco3.mk), in
-# build/lp_eco3, build/1200_eco3 or build/m64_eco3.
+# build/lp_eco3, build/1200_eco3 or build/m64_eco3; ECO3_BUILD puts a trial
+# layout in a folder of its own.
 ifeq ($(ECO3),1)
 ECO3_NAME     := $(GRADE)_eco3
-BUILD         := $(DESIGN_ROOT)/build/$(ECO3_NAME)
+ECO3_BUILD    ?= build/$(ECO3_NAME)
+BUILD         := $(DESIGN_ROOT)/$(ECO3_BUILD)
 DESIGN_JSON   := build/$(ECO3_NAME)/src/design.json
 XCHECK_DESIGN := $(DESIGN_JSON)
 SIGNOFF_NAME  := grasse_prs_$(ECO3_NAME)
