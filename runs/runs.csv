@@ -29,3 +29,11 @@ lp141_a1,low-power layout: SRAM gates sized to ICGx4; taps moved up until the SR
 lp141_a2,a1 with each SRAM gate held (FIRM) at a legal place beside its clock pin and the taps checked again after setup repair (the released layout of release 1.4.1),finish,35.9,0.0,25.8,1528,0,50978,8166.2,,8 hold cells at SRAM inputs; 2852 in all; see runs/lp.rst for sign-off (lp141_whole and lp141_release)
 m64_a0,derivative trial: the low-power RTL with each 256x128 RAM as two fakeram_256x64 (eco/m64.patch) stacked where it stood; low-power settings and hooks unchanged,finish,12.9,0.0,,1802,0,50978,,,flow timer on the flow's extraction; 142 hold cells at SRAM inputs (taps stopped at the 10 ps margin); 2812 in all; replaced before sign-off (runs/m64.rst)
 m64_a1,a0 with the SRAM taps moved until the SRAM inputs have 8 ps over the hold margin (flow/m64/post_cts.tcl),finish,56.7,0.0,7.9,1994,0,51202,8176,,0 hold cells at SRAM inputs; 2898 in all; sign-off m64_whole (SIGNOFF OPEN: power and ir tool items) and m151_whole (SIGNOFF PASS on the corrected limits); see runs/m64.rst
+lp_eco3_r1,ECO 3: the intake patch on the low-power layout's copy; its flow and hooks unchanged,finish,45.9,0.0,27.6,2657,0,52074,8150.9,,flow timer on the flow's extraction +54.9 ps SS and +9.6 ps FF; first patch; its whole sign-off stopped at 25 checks passed when the review changed the RTL (runs/eco3.rst)
+1200_eco3_r1,ECO 3: the intake patch on ECO 2's copy; the 1.2 GHz grade's flow and hooks unchanged,finish,13.6,0.0,26.2,1852,0,54472,,,chain 15 ended outside the northern third (floorplan check scan/ends); replaced before sign-off
+1200_eco3_r2,r1 with each scan chain's tail the northernmost flop of its strip after the head (SCAN_TAIL_NORTHMOST),finish,22.0,0.0,16.1,1868,0,54002,8397.4,,flow timer on the flow's extraction +27.8 ps SS and +8.8 ps FF; floorplan check 60 of 60; first patch; its whole sign-off stopped at 25 checks passed (runs/eco3.rst)
+m64_eco3_r1,ECO 3: the intake patch on the derivative's copy; its flow and hooks unchanged,finish,49.0,0.0,22.6,1802,0,52225,8189.0,,flow timer on the flow's extraction +60.0 ps SS and +8.4 ps FF; first patch; its whole sign-off stopped at 25 checks passed (runs/eco3.rst)
+lp_eco3_r2,r1 on the mended patch (a FIRST beat abandons at once during an evaluation; the released layout of release 1.6),finish,68.9,0.0,28.1,1804,0,52743,8210.6,,flow timer on the flow's extraction +70.0 ps SS and +8.7 ps FF; sign-off lp_eco3_whole (runs/eco3.rst)
+1200_eco3_r3,r2 on the mended patch (the released 1.2 GHz layout of release 1.6),finish,31.9,0.0,26.2,1782,0,54900,8466.2,,flow timer on the flow's extraction +37.8 ps SS and +8.7 ps FF; floorplan check 60 of 60; sign-off 1200_eco3_whole (runs/eco3.rst)
+m64_eco3_r2,r1 on the mended patch (the derivative of release 1.6),finish,59.2,0.0,25.5,1905,0,51897,8213.3,,flow timer on the flow's extraction +61.6 ps SS and +9.8 ps FF; sign-off m64_eco3_whole (runs/eco3.rst)
+lp_eco3_t1,lp_eco3_r2 with the derivative's SRAM tap hook and 8 ps tap headroom (ECO3_BUILD=build/lp_eco3_t),finish,,,,,0,52731,,,flow timer on the flow's extraction +63.3 ps SS and +8.7 ps FF; 0 hold cells at SRAM inputs (r2: 90) but 3122 in all (r2: 3021); not kept (runs/eco3.rst)
