@@ -17,19 +17,26 @@ Release  Layout                                  Core clock  REVISION  ``STATUS[
 1.0.1    run r7                                  941 ps      0         0
 1.1      ECO 1 on run r7 (released)              941 ps      1         0
 1.2      the 1.2 GHz grade, run a1               833 ps      1         0
-1.3      ECO 2 on the 1.2 GHz grade (released)   833 ps      2         RESULT_FULL
+1.3      ECO 2 on the 1.2 GHz grade              833 ps      2         RESULT_FULL
 1.4      the low-power layout                    941 ps      1         0
 1.4.1    the low-power layout, laid out again    941 ps      1         0
-         (released)
 1.5      the derivative grasse_prs_m64, two      941 ps      1         0
          256x64 SRAMs for each 256x128
 1.5.1    the derivative, signed off              941 ps      1         0
-         (released)
+1.6      ECO 3 on 1.4.1 (released)               941 ps      1         0
+1.6      ECO 3 on 1.3 (released)                 833 ps      2         RESULT_FULL
+1.6      ECO 3 on 1.5.1 (released)               941 ps      1         0
 =======  ======================================  ==========  ========  ====================
 
-The released layouts are release 1.4.1 at 1.0625 GHz, release 1.3 at
-1.2 GHz and, for a memory library without a 256x128 SRAM, the derivative of
-release 1.5, signed off in release 1.5.1 on the same layout (below). Releases 1.4 and 1.4.1 have the function of release 1.1, bit
+The released layouts are those of release 1.6: ECO 3 on release 1.4.1 at
+1.0625 GHz, on release 1.3 at 1.2 GHz and, for a memory library without a
+256x128 SRAM, on the derivative of release 1.5.1 (below). ECO 3 mends the
+RE intake (the specification, Evaluation and RE intake): ``re_ready`` is
+last high at T+5 after the ``DOORBELL`` write handshake, and every beat
+taken while it is high is matched against the contexts as they stood. ECO 3
+leaves ``INFO.REVISION`` as it was, so firmware cannot tell a release 1.6
+layout from the one it replaces. Its views are in ``build/lp_eco3/views``,
+``build/1200_eco3/views`` and ``build/m64_eco3/views``. Releases 1.4 and 1.4.1 have the function of release 1.1, bit
 for bit at the ports, ``INFO`` included, with less power, and replace it;
 release 1.4.1 differs from 1.4 only in its layout. All have the die,
 ports, pin positions and pin order of release 1.1, so one footprint serves

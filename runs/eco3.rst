@@ -219,4 +219,8 @@ Input hold is timed on sign-off's parasitics in both modes at SS, TT and FF,
 with the stated driver and with none. ``make views`` wrote the views of the
 three layouts (``build/lp_eco3/views`` and the like) on sign-off's
 parasitics, and every check of the views passed; in both modes every port
-has a timed path with the hand-off SDC and with the committed one.
+has a timed path with the hand-off SDC and with the committed one. The
+Liberty views and flat timing of the hand-off netlist differ by at most
+3.3 ps (``lp_eco3``, FF hold of ``s_axi_wvalid``), 0.8 ps (``1200_eco3``, FF
+hold of ``s_axi_bready``) and 5.5 ps (``m64_eco3``, SS setup of
+``res_ready``), flat timing reading less each time.
