@@ -164,9 +164,15 @@ The three whole runs, recorded, side by side at four jobs each, in 1 hour
   1200_eco3_whole  SIGNOFF PASS grasse_prs_1200_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   m64_eco3_whole   SIGNOFF PASS grasse_prs_m64_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Their folders are ``build/NAME/signoff/grasse_prs_NAME``. Every ``frozen``
-item passed against the layout each replaces (ports, pins, pin order,
-outline).
+Their folders are ``build/NAME/signoff/grasse_prs_NAME``. The release bars
+then passed on the committed record, side by side in 1 hour 30 minutes::
+
+  lp_eco3_release    SIGNOFF PASS grasse_prs_lp_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  1200_eco3_release  SIGNOFF PASS grasse_prs_1200_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  m64_eco3_release   SIGNOFF PASS grasse_prs_m64_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every ``frozen`` item passed against the layout each replaces (ports,
+pins, pin order, outline).
 
 ==============================  ==================  ==================  ==================
 Figure                          lp_eco3_whole       1200_eco3_whole     m64_eco3_whole
