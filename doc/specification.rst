@@ -130,7 +130,10 @@ evaluation. Its steps, in order:
      at once. With no free context the candidate is dropped.
    - A dropped candidate increments ``DROP_COUNT[entry]`` and sets
      ``IRQ_STATUS.DROP``. If an open context holds its occasion, that result
-     is marked partial, and if ``d = R - 1`` the context closes.
+     is marked partial, and if ``d = R - 1`` the context closes. ``R`` here
+     is the entry's ``R`` at this doorbell, which differs from the context's
+     copy only where the entry was rewritten while the context held its
+     occasion.
 
 4. ``IRQ_STATUS.EVAL_DONE`` is set and ``re_ready`` may rise again.
 
@@ -407,6 +410,9 @@ Requests that meet
   later read the new word.
 - Result backpressure: see the result word above.
 - All eight contexts busy: a new occasion is dropped and counted.
+- A context freed while an evaluation runs: the candidates that evaluation
+  takes after the context's result has entered the queue may be allocated
+  to it; which they are is free.
 - Interrupt clear against a new event in the same cycle: the event wins and
   the bit stays set.
 
