@@ -56,6 +56,40 @@ m64-eco3-%: m64-eco3-src
 	$(ECO3_MAKE) GRADE=m64 $*
 endif
 
+# OWN CHECKS OF THE COPIES
+# The power patch's gate mutants and twiddle cases on the two copies that
+# carry it, judged by each copy's configuration, and the result queue
+# property (tb/queue_space.mk) on all three. Tables in build/NAME/tests.
+ECO3_GATE_JOBS    ?= 3
+ECO3_TWIDDLE_JOBS ?= 2
+
+# eco3_tests,TARGET_PREFIX,NAME
+define eco3_tests
+.PHONY: $(1)-gate-mutants $(1)-twiddle-tests
+$(1)-gate-mutants: $(1)-src
+	$(PYTHON) eco/lp_gate_mutants.py --src build/$(2)/src --work build/$(2)/tests/mutants \
+	  --table build/$(2)/tests/gate_mutants.txt --config signoff/grasse_prs_$(2).toml --target $(1)-gate-mutants \
+	  --jobs $(ECO3_GATE_JOBS) --threads $(THREADS)
+
+$(1)-twiddle-tests: $(1)-src
+	$(PYTHON) eco/lp_cases.py generate --src build/$(2)/src --out build/$(2)/tests/cases_extra
+	$(PYTHON) eco/lp_cases.py judge --src build/$(2)/src --cases build/$(2)/tests/cases_extra --work build/$(2)/tests \
+	  --table build/$(2)/tests/twiddle_tests.txt --config signoff/grasse_prs_$(2).toml --target $(1)-twiddle-tests \
+	  --jobs $(ECO3_TWIDDLE_JOBS) --threads $(THREADS)
+endef
+
+ifeq ($(GRADE),)
+$(eval $(call eco3_tests,lp-eco3,lp_eco3))
+$(eval $(call eco3_tests,m64-eco3,m64_eco3))
+
+.PHONY: queue-space-eco3
+queue-space-eco3: lp-eco3-src 1200-eco3-src m64-eco3-src
+	@failed=0; for name in lp_eco3 1200_eco3 m64_eco3; do \
+	  echo "queue-space-eco3: $$name (build/$$name/src/design.json)"; \
+	  $(QUEUE_RUN) --design build/$$name/src/design.json --work $(QUEUE_WORK)/$$name || failed=1; \
+	done; test $$failed = 0
+endif
+
 # PICTURES
 # Each routed layout of ECO 3, at 1.0625 GHz with its SRAM clock gates and
 # spare clusters, at 1.2 GHz as the grade's own picture

@@ -44,6 +44,13 @@ IDLE_M64_VARS = IDLE_NETLIST=build/m64/final/grasse_prs.v IDLE_ODB=build/m64/orf
   IDLE_SPEF=build/standby/signoff_m64/parasitics/TT.spef IDLE_SRC=build/m64/src IDLE_CONFIG=signoff/grasse_prs_m64.toml \
   IDLE_OUT=build/m64/idle_power
 
+# The three layouts of ECO 3, each on the parasitics of its own standby run:
+# idle-power-lp-eco3, idle-power-1200-eco3, idle-power-m64-eco3 ...
+eco3_idle_vars = IDLE_NETLIST=build/$(1)/final/grasse_prs.v \
+  IDLE_ODB=build/$(1)/orfs/results/asap7/grasse_prs/base/6_final.odb \
+  IDLE_SPEF=build/standby/signoff_$(1)/parasitics/TT.spef IDLE_SRC=build/$(1)/src \
+  IDLE_CONFIG=signoff/grasse_prs_$(1).toml IDLE_OUT=build/standby/idle_$(1) IDLE_PERIOD=$(2) IDLE_SDC=$(3)
+
 .PHONY: idle-power idle-window idle-power-faults
 
 idle-%-lp:
@@ -51,6 +58,15 @@ idle-%-lp:
 
 idle-%-m64:
 	$(MAKE) --no-print-directory -f flow/idle_power.mk idle-$* $(IDLE_M64_VARS)
+
+idle-%-lp-eco3:
+	$(MAKE) --no-print-directory -f flow/idle_power.mk idle-$* $(call eco3_idle_vars,lp_eco3,0.941,constraints/func.sdc)
+
+idle-%-1200-eco3:
+	$(MAKE) --no-print-directory -f flow/idle_power.mk idle-$* $(call eco3_idle_vars,1200_eco3,0.833,constraints/func_1200.sdc)
+
+idle-%-m64-eco3:
+	$(MAKE) --no-print-directory -f flow/idle_power.mk idle-$* $(call eco3_idle_vars,m64_eco3,0.941,constraints/func.sdc)
 
 # WINDOW
 # The RTL run with a monitor of the ports and the core's busy flags. It must
@@ -93,7 +109,7 @@ idle-power: $(if $(IDLE_WINDOW),,idle-window)
 	@span=$$(grep '^#[0-9]' $(IDLE_OUT)/gate/window.vcd | tail -1 | tr -d '#'); \
 	  expected=$$(awk 'BEGIN { printf "%d", ($(word 2,$(idle_cycles)) - $(word 1,$(idle_cycles)) + 1) * $(IDLE_PERIOD) * 1000 + 0.5 }'); \
 	  test "$$span" = "$$expected" || { echo "idle-power: the dump ends at $$span ps, the window at $$expected ps"; exit 1; }
-	env -u SCAN_CONTROLS_FREE IDLE_ODB=$(IDLE_ODB) IDLE_SPEF=$(IDLE_SPEF) IDLE_SDC=$(IDLE_SDC) \
+	env -u SCAN_CONTROLS_FREE IDLE_ODB=$(IDLE_ODB) IDLE_SPEF=$(IDLE_SPEF) IDLE_SDC=$(IDLE_SDC) IDLE_PERIOD=$(IDLE_PERIOD) \
 	  IDLE_LIBS="$(IDLE_CELL_LIBS) $$(cat $(IDLE_OUT)/gate/sram_libs.txt)" IDLE_VCD=$(IDLE_OUT)/gate/window.vcd \
 	  IDLE_SCOPE=$(IDLE_SCOPE) IDLE_OUT=$(IDLE_OUT)/power \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/idle_power.tcl > $(IDLE_OUT)/power.log 2>&1 \
@@ -114,10 +130,12 @@ idle-power: $(if $(IDLE_WINDOW),,idle-window)
 # a models file without it. Each of the others must stop the power script:
 # the bench's scope in place of the netlist's, which matches its ports alone,
 # a scope that the dump lacks, a missing SPEF, the SPEF of release 1.0.1, a
-# dump cut short, the scan controls left free and, for each macro of the
-# netlist, its Liberty view left out.
+# dump cut short, the scan controls left free, an SDC that clocks clk at
+# another period and, for each macro of the netlist, its Liberty view left
+# out.
 IDLE_FAULTS = $(IDLE_OUT)/faults
 IDLE_OTHER_SPEF ?= build/flow/signoff/grasse_prs/parasitics/TT.spef
+IDLE_OTHER_SDC  ?= $(if $(filter constraints/func.sdc,$(IDLE_SDC)),constraints/func_1200.sdc,constraints/func.sdc)
 idle-power-faults:
 	@test -s $(IDLE_OUT)/gate/window.vcd || { echo "idle-power-faults: run idle-power first"; exit 1; }
 	rm -rf $(IDLE_FAULTS) && mkdir -p $(IDLE_FAULTS)
@@ -142,8 +160,8 @@ idle-power-faults:
 	  fi; \
 	  echo "idle-power-faults: $$fault caught: $$(cat $(IDLE_FAULTS)/$$fault.log)"; \
 	done
-	@for fault in bench_scope no_scope spef other_spef cut_vcd scan_free $$(sed 's/^/sram_lib_/' $(IDLE_FAULTS)/used.txt); do \
-	  scope=$(IDLE_SCOPE); spef=$(IDLE_SPEF); vcd=$(IDLE_OUT)/gate/window.vcd; free=; \
+	@for fault in bench_scope no_scope spef other_spef cut_vcd scan_free other_sdc $$(sed 's/^/sram_lib_/' $(IDLE_FAULTS)/used.txt); do \
+	  scope=$(IDLE_SCOPE); spef=$(IDLE_SPEF); vcd=$(IDLE_OUT)/gate/window.vcd; free=; sdc=$(IDLE_SDC); \
 	  libs="$(IDLE_CELL_LIBS) $$(cat $(IDLE_OUT)/gate/sram_libs.txt)"; \
 	  case $$fault in \
 	    bench_scope) scope=TOP/grasse_prs_tb ;; \
@@ -152,9 +170,10 @@ idle-power-faults:
 	    other_spef) spef=$(IDLE_OTHER_SPEF) ;; \
 	    cut_vcd) vcd=$(IDLE_FAULTS)/cut.vcd ;; \
 	    scan_free) free=1 ;; \
+	    other_sdc) sdc=$(IDLE_OTHER_SDC) ;; \
 	    sram_lib_*) libs="$(IDLE_CELL_LIBS) $$(grep -v "/$${fault#sram_lib_}\.lib$$" $(IDLE_OUT)/gate/sram_libs.txt)" ;; \
 	  esac; \
-	  if env -u SCAN_CONTROLS_FREE $${free:+SCAN_CONTROLS_FREE=1} IDLE_ODB=$(IDLE_ODB) IDLE_SPEF=$$spef IDLE_SDC=$(IDLE_SDC) \
+	  if env -u SCAN_CONTROLS_FREE $${free:+SCAN_CONTROLS_FREE=1} IDLE_ODB=$(IDLE_ODB) IDLE_SPEF=$$spef IDLE_SDC=$$sdc IDLE_PERIOD=$(IDLE_PERIOD) \
 	       IDLE_LIBS="$$libs" IDLE_VCD=$$vcd IDLE_SCOPE=$$scope IDLE_OUT=$(IDLE_FAULTS)/$$fault \
 	       $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/idle_power.tcl > $(IDLE_FAULTS)/$$fault.log 2>&1; then \
 	    echo "idle-power-faults: $$fault was not caught"; exit 1; \
@@ -201,6 +220,13 @@ STANDBY_M64_VARS = STANDBY_NETLIST=build/m64/final/grasse_prs.v \
   STANDBY_SRC=build/m64/src STANDBY_CONFIG=signoff/grasse_prs_m64.toml STANDBY_SIGNOFF=build/standby/signoff_m64 \
   STANDBY_OUT=build/standby/m64
 
+# The three layouts of ECO 3: standby-parasitics-lp-eco3,
+# standby-power-1200-eco3, standby-power-faults-m64-eco3 ...
+eco3_standby_vars = STANDBY_NETLIST=build/$(1)/final/grasse_prs.v \
+  STANDBY_ODB=build/$(1)/orfs/results/asap7/grasse_prs/base/6_final.odb STANDBY_DEF=build/$(1)/final/grasse_prs.def \
+  STANDBY_SRC=build/$(1)/src STANDBY_CONFIG=signoff/grasse_prs_$(1).toml STANDBY_SIGNOFF=build/standby/signoff_$(1) \
+  STANDBY_OUT=build/standby/$(1) IDLE_PERIOD=$(2) IDLE_SDC=$(3)
+
 .PHONY: standby-parasitics standby-power standby-power-faults
 
 standby-%-lp:
@@ -208,6 +234,15 @@ standby-%-lp:
 
 standby-%-m64:
 	$(MAKE) --no-print-directory -f flow/idle_power.mk standby-$* $(STANDBY_M64_VARS)
+
+standby-%-lp-eco3:
+	$(MAKE) --no-print-directory -f flow/idle_power.mk standby-$* $(call eco3_standby_vars,lp_eco3,0.941,constraints/func.sdc)
+
+standby-%-1200-eco3:
+	$(MAKE) --no-print-directory -f flow/idle_power.mk standby-$* $(call eco3_standby_vars,1200_eco3,0.833,constraints/func_1200.sdc)
+
+standby-%-m64-eco3:
+	$(MAKE) --no-print-directory -f flow/idle_power.mk standby-$* $(call eco3_standby_vars,m64_eco3,0.941,constraints/func.sdc)
 
 # PARASITICS
 standby-parasitics:
@@ -251,7 +286,7 @@ standby-power:
 	@span=$$(grep '^#[0-9]' $(STANDBY_GATE)/standby.vcd | tail -1 | tr -d '#'); \
 	  expected=$$(awk 'BEGIN { printf "%d", $(STANDBY_CYCLES) * $(IDLE_PERIOD) * 1000 + 0.5 }'); \
 	  test "$$span" = "$$expected" || { echo "standby-power: the dump ends at $$span ps, the window at $$expected ps"; exit 1; }
-	env -u SCAN_CONTROLS_FREE IDLE_ODB=$(STANDBY_ODB) IDLE_SPEF=$(STANDBY_SPEF) IDLE_SDC=$(IDLE_SDC) \
+	env -u SCAN_CONTROLS_FREE IDLE_ODB=$(STANDBY_ODB) IDLE_SPEF=$(STANDBY_SPEF) IDLE_SDC=$(IDLE_SDC) IDLE_PERIOD=$(IDLE_PERIOD) \
 	  IDLE_LIBS="$(IDLE_CELL_LIBS) $$(cat $(STANDBY_GATE)/sram_libs.txt)" IDLE_VCD=$(STANDBY_GATE)/standby.vcd IDLE_SCOPE=$(STANDBY_SCOPE) IDLE_OUT=$(STANDBY_OUT)/power \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/idle_power.tcl > $(STANDBY_OUT)/power.log 2>&1 \
 	  || { grep -v 'STA-1212' $(STANDBY_OUT)/power.log | tail -15; exit 1; }

@@ -12,7 +12,7 @@ proc milliwatts {watts} {
 }
 
 # INPUTS
-foreach name {IDLE_ODB IDLE_SPEF IDLE_SDC IDLE_LIBS IDLE_VCD IDLE_SCOPE IDLE_OUT} {
+foreach name {IDLE_ODB IDLE_SPEF IDLE_SDC IDLE_PERIOD IDLE_LIBS IDLE_VCD IDLE_SCOPE IDLE_OUT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -46,6 +46,15 @@ set ::clock_tree_built 1
 read_sdc $::env(IDLE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(IDLE_SPEF)
+
+# PERIOD
+# The clock network is priced at the SDC's period, not the dump's, so the
+# SDC must clock clk at the period of the run (IDLE_PERIOD, in ns).
+set sdc_period [get_property [get_clocks clk] period]
+set run_period [expr {$::env(IDLE_PERIOD) * 1000.0}]
+if {abs($sdc_period - $run_period) > 0.5} {
+  fail "$::env(IDLE_SDC) clocks clk at $sdc_period ps, the run at $run_period ps"
+}
 
 # PARASITICS
 # Unloaded SRAM outputs and unused address bits have no parasitics of their
