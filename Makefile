@@ -562,14 +562,10 @@ release: eco3 eco1 lp eco2 m64
 # folders, against the checkout: every file each run digested, its
 # configuration and the rows of its name in the open items and the record
 # must be those of RELEASE_BASE, the commit the runs were judged on.
-RELEASE_BASE ?= release-1.5
-RELEASE_RUNS  = whole=signoff/grasse_prs.toml=$(BUILD)/signoff/grasse_prs \
-  whole=signoff/grasse_prs_eco1.toml=$(BUILD)/signoff/grasse_prs_eco1 \
-  whole=signoff/grasse_prs_1200.toml=$(G1200_SIGNOFF)/grasse_prs_1200 \
-  whole=signoff/grasse_prs_1200_eco2.toml=$(G1200_SIGNOFF)/grasse_prs_1200_eco2 \
-  whole=signoff/grasse_prs_lp.toml=$(LP_SIGNOFF)/grasse_prs_lp \
-  release=signoff/grasse_prs_lp.toml=$(DESIGN_ROOT)/build/lp/release/grasse_prs_lp \
-  release=signoff/grasse_prs_1200_eco2.toml=$(BUILD)/release/grasse_prs_1200_eco2
+RELEASE_BASE ?= release-1.6
+RELEASE_RUNS  = $(foreach name,lp_eco3 1200_eco3 m64_eco3,\
+  whole=signoff/grasse_prs_$(name).toml=$(DESIGN_ROOT)/build/$(name)/signoff/grasse_prs_$(name) \
+  release=signoff/grasse_prs_$(name).toml=$(DESIGN_ROOT)/build/$(name)/release/grasse_prs_$(name))
 .PHONY: release-inputs
 release-inputs:
 	$(PYTHON) flow/inputs_unchanged.py --base $(RELEASE_BASE) $(foreach run,$(RELEASE_RUNS),$(run)/report.json)
