@@ -158,44 +158,50 @@ SRAMs                              55.2 mW (estimate)
 Static drop, VDD and VSS           1.68% (11.8 mV), at bank B 2's supply pin
 =================================  ==========================================
 
-The low-power layout gates each SRAM's clock with its access and most wide
-register groups with their enables. Sign-off's figures for the released
-layouts, at TT, with the activity of the sustained workload; for the idle
-window, of its quietest stretch (cycles 79,024 to 81,967 of the
+The released layouts of release 1.6 gate each SRAM's clock with its
+access (the 1.2 GHz grade does not) and most wide register groups with
+their enables. Sign-off's figures, at TT, with the activity of the
+sustained workload (whole runs ``lp_eco3_whole``, ``1200_eco3_whole``,
+``m64_eco3_whole`` and, for release 1.1, ``rel15_eco1_whole``); for the
+idle window, of its quietest stretch (cycles 79,024 to 81,967 of the
 ``workload`` run: no AXI transfer, RE beat or result, the pass-through
 still moving); and for standby, of an own bench that boots the block and
 then holds every port still for 2,944 cycles:
 
-==================================  =================  =================  =================
-Figure                              Release 1.1        Release 1.4.1      Release 1.3
-==================================  =================  =================  =================
-Total power, workload               75.95 mW           63.96 mW           86.54 mW
-SRAMs (stated 25.0 mW included)     55.22 mW           46.01 mW           62.60 mW
-Clock                               4.76 mW            4.07 mW            5.62 mW
-Sequential cells                    8.51 mW            6.41 mW            9.67 mW
-Leakage                             1.39 mW            1.38 mW            1.42 mW
-Idle window, from the flow's        38.37 mW           6.71 mW            not run
+==================================  ===========  ============  ============  ============
+Figure                              Release 1.1  lp_eco3       1200_eco3     m64_eco3
+==================================  ===========  ============  ============  ============
+Core clock                          941 ps       941 ps        833 ps        941 ps
+Total power, workload               75.95 mW     64.24 mW      86.35 mW      68.75 mW
+SRAMs (stated figures included)     55.22 mW     46.02 mW      62.58 mW      50.47 mW
+Clock                               4.76 mW      4.26 mW       5.54 mW       4.23 mW
+Sequential cells                    8.51 mW      6.43 mW       9.62 mW       6.48 mW
+Leakage                             1.39 mW      1.37 mW       1.38 mW       1.64 mW
+Idle window, from the flow's        38.37 mW     6.80 mW       43.20 mW      7.04 mW
 analysis (SRAM Liberty only)
-Standby, no traffic, from the       37.68 mW           6.04 mW            not run
+Standby, no traffic, from the       37.68 mW     6.15 mW       42.49 mW      6.36 mW
 flow's analysis (SRAM Liberty
 only)
-Static drop, VDD and VSS            1.69%              1.47%              1.92%
-==================================  =================  =================  =================
+Static drop, VDD and VSS            1.69%        1.51%         1.92%         1.49%
+==================================  ===========  ============  ============  ============
 
-The idle figures come from ``make idle-power`` and the standby figures
-from ``make -f flow/idle_power.mk standby-power`` and ``standby-power-lp``;
-both price a gate-level simulation of their window with sign-off's TT
-parasitics (``flow/idle_power.tcl``). The standby bench boots the block
-over AXI as firmware would (``CONTROL``, the twiddle table, the resource
-table, the interrupt enables), then leaves the clock and ``aclken``
-running with no RE beat, pass-through beat, AXI transfer or result, and
-fails if any port moves. The pass-through's traffic makes the difference
-between the idle window and standby (0.69 and 0.67 mW), because the
-pass-through's 512 flops load in every cycle of the idle window. Both
-leave out the 25.0 mW that the specification states for the SRAMs, because
-that is a fixed figure with no activity. With its SRAM
-clocks stopped, an idle release 1.4.1 draws the SRAMs' leakage (1.29 mW) and
-no clock-pin power, where release 1.1 draws 28.6 mW in them.
+The stated SRAM figures are 25.0 mW (2.0 mW for each 256x32 and 4.5 mW for
+each 256x128) and, on the derivative, 27.3 mW (2.83 mW for each 256x64
+half). The idle and standby figures come from ``make idle-power`` and
+``make -f flow/idle_power.mk standby-power`` for release 1.1 and from
+``idle-power-lp-eco3``, ``standby-power-lp-eco3`` and the like for the
+others; both price a gate-level simulation of their window with the TT
+parasitics of a sign-off run (``flow/idle_power.tcl``). The standby bench
+boots the block over AXI as firmware would (``CONTROL``, the twiddle
+table, the resource table, the interrupt enables), then leaves the clock
+and ``aclken`` running with no RE beat, pass-through beat, AXI transfer or
+result, and fails if any port moves. The pass-through's traffic makes the
+difference between the idle window and standby (0.65 to 0.70 mW), because
+the pass-through's 512 flops load in every cycle of the idle window. Both
+leave out the stated SRAM figures, because they are fixed with no activity.
+With its SRAM clocks stopped, an idle ``lp_eco3`` draws the SRAMs' leakage
+(1.29 mW) and no clock-pin power, where the ungated layouts draw 28.6 mW
+(release 1.1) and 32.3 mW (``1200_eco3``, at 833 ps) in them.
 
 The SRAM share is an estimate and a pessimistic one. Sign-off adds the
 figures that the specification states for the analysis (2.0 mW for each

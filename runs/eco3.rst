@@ -230,3 +230,66 @@ Liberty views and flat timing of the hand-off netlist differ by at most
 3.3 ps (``lp_eco3``, FF hold of ``s_axi_wvalid``), 0.8 ps (``1200_eco3``, FF
 hold of ``s_axi_bready``) and 5.5 ps (``m64_eco3``, SS setup of
 ``res_ready``), flat timing reading less each time.
+
+Mutants, directed cases and power at rest
+-----------------------------------------
+
+Run on the copies and layouts of release 1.6, unchanged since; all passed
+as described:
+
+- ``make lp-eco3-gate-mutants`` (44 mutants and the unchanged copy, 26.4
+  minutes, two side by side) and ``make m64-eco3-gate-mutants`` (66
+  mutants, 37.8 minutes), each judged by sign-off's ``design`` and
+  ``bench`` checks of the copy's configuration (tables in
+  ``build/lp_eco3/tests/gate_mutants.txt`` and
+  ``build/m64_eco3/tests/gate_mutants.txt``). The unchanged copies pass.
+  Every mutant that cuts an enable short is killed by the bench (23 of 25
+  and 37 of 39) except ``twiddle.held_kept_on_load`` and
+  ``twiddle.compare_without_bit_7``, so both targets exit non-zero, as on
+  releases 1.4.1 and 1.5.1. Every verdict of the low-power table is that of
+  release 1.4.1 (``runs/lp.rst``); ``register.update_stuck_1`` and
+  ``register.count_stuck_1`` are killed by 8 and 10 runs of 12 (7 and 9
+  there). The derivative's table gives the
+  verdicts of release 1.5.1 class by class (``runs/m64.rst``, Gate-enable
+  mutants).
+- ``make lp-eco3-twiddle-tests`` and ``m64-eco3-twiddle-tests`` (1.2
+  minutes each): the unchanged copies pass the three directed cases, and
+  each of the two mutants fails every case aimed at it.
+- ``make queue-space-eco3`` (2.8 minutes): the result queue property passes
+  all twelve runs of each copy; four words are held for 1,274 cycles in
+  ``backpressure``, 8 in ``entries`` and, on ``1200_eco3``, 2,599 in
+  ``core_reset``. It is not in CI, which runs ``make queue-space`` on the
+  older RTLs.
+- Idle and standby power, ``make -f flow/idle_power.mk
+  standby-parasitics-lp-eco3``, ``standby-power-lp-eco3`` and
+  ``idle-power-lp-eco3`` and the like (``build/standby``), on the TT
+  parasitics of a sign-off run of the ``parasitics`` check alone:
+
+  =================  ==========  ==========  ==========  ==========  ==========  ==========
+  Group (TT)         lp_eco3     1200_eco3   m64_eco3    lp_eco3     1200_eco3   m64_eco3
+                     standby     standby     standby     idle        idle        idle
+  =================  ==========  ==========  ==========  ==========  ==========  ==========
+  SRAMs (Liberty)    1.289 mW    33.582 mW   1.547 mW    1.289 mW    33.582 mW   1.547 mW
+  Clock network      2.805 mW    4.088 mW    2.741 mW    2.805 mW    4.088 mW    2.741 mW
+  Clock gates        0.419 mW    0.487 mW    0.435 mW    0.419 mW    0.487 mW    0.435 mW
+  Flops              1.573 mW    4.262 mW    1.573 mW    1.715 mW    4.418 mW    1.717 mW
+  Other              0.063 mW    0.075 mW    0.066 mW    0.568 mW    0.621 mW    0.604 mW
+  All                6.149 mW    42.494 mW   6.362 mW    6.796 mW    43.195 mW   7.043 mW
+  =================  ==========  ==========  ==========  ==========  ==========  ==========
+
+  Releases 1.4.1 and 1.5.1 read 6.042 and 6.369 mW in standby; the
+  low-power layout's 0.107 mW more is on its clock network (2.805 against
+  2.694 mW), which was not traced further. The 1.2 GHz grade gates no SRAM
+  clock, so its SRAMs' clock pins draw 32.3 mW at 833 ps.
+  ``idle-power-faults-lp-eco3`` and ``-1200-eco3`` (with another layout's
+  SPEF as the wrong one) and ``standby-power-faults-lp-eco3`` catch every
+  bad input.
+- The power script prices the clock network at the SDC's period. A first
+  run of the 1.2 GHz grade read the 941 ps SDC and gave 37.88 mW in
+  standby; the script now fails when the SDC clocks ``clk`` at another
+  period than the run (bad input ``other_sdc``, caught on both periods).
+
+Not run on the copies: ``make m64-held-open-proof``. The derivative's copy
+differs from release 1.5.1's only in ``grasse_prs.sv``, ``prs_intake.sv``
+and ``prs_scheduler.sv`` (compared file by file), none of which the proof
+reads.
