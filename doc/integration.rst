@@ -162,7 +162,7 @@ The released layouts of release 1.6 gate each SRAM's clock with its
 access (the 1.2 GHz grade does not) and most wide register groups with
 their enables. Sign-off's figures, at TT, with the activity of the
 sustained workload (whole runs ``lp_eco3_whole``, ``1200_eco3_whole``,
-``m64_eco3_whole`` and, for release 1.1, ``rel15_eco1_whole``); for the
+``m64_eco3_whole`` and, for release 1.1, ``rel161_eco1_whole``); for the
 idle window, of its quietest stretch (cycles 79,024 to 81,967 of the
 ``workload`` run: no AXI transfer, RE beat or result, the pass-through
 still moving); and for standby, of an own bench that boots the block and

@@ -5,13 +5,13 @@ grasse_prs,cell_area_um2,8312.01
 grasse_prs,core_area_um2,23720.5
 grasse_prs,die_area_um2,26539
 grasse_prs,excepted_endpoints,0
-grasse_prs,exceptions,4
+grasse_prs,exceptions,2
 grasse_prs,hold_slack_ns,0.009101
 grasse_prs,period_ns,0.941
-grasse_prs,power_mw,75.8244
+grasse_prs,power_mw,75.9518
 grasse_prs,setup_slack_ns,0.055325
 grasse_prs,synth_cells,47561
-grasse_prs,timed_endpoints,43474
+grasse_prs,timed_endpoints,54152
 grasse_prs,wire_length_um,501039
 grasse_prs_1200,bench_latency_cycles,1587
 grasse_prs_1200,bench_symbol_cycles,1316
@@ -33,13 +33,13 @@ grasse_prs_1200_eco2,cell_area_um2,8389.32
 grasse_prs_1200_eco2,core_area_um2,23720.5
 grasse_prs_1200_eco2,die_area_um2,26539
 grasse_prs_1200_eco2,excepted_endpoints,0
-grasse_prs_1200_eco2,exceptions,4
+grasse_prs_1200_eco2,exceptions,2
 grasse_prs_1200_eco2,hold_slack_ns,0.009048
 grasse_prs_1200_eco2,period_ns,0.833
 grasse_prs_1200_eco2,power_mw,86.5437
 grasse_prs_1200_eco2,setup_slack_ns,0.055904
 grasse_prs_1200_eco2,synth_cells,48200
-grasse_prs_1200_eco2,timed_endpoints,43474
+grasse_prs_1200_eco2,timed_endpoints,54152
 grasse_prs_1200_eco2,wire_length_um,498267
 grasse_prs_1200_eco3,bench_latency_cycles,1587
 grasse_prs_1200_eco3,bench_symbol_cycles,1316
@@ -61,13 +61,13 @@ grasse_prs_eco1,cell_area_um2,8312.19
 grasse_prs_eco1,core_area_um2,23720.5
 grasse_prs_eco1,die_area_um2,26539
 grasse_prs_eco1,excepted_endpoints,0
-grasse_prs_eco1,exceptions,4
+grasse_prs_eco1,exceptions,2
 grasse_prs_eco1,hold_slack_ns,0.009115
 grasse_prs_eco1,period_ns,0.941
 grasse_prs_eco1,power_mw,75.9523
 grasse_prs_eco1,setup_slack_ns,0.055323
 grasse_prs_eco1,synth_cells,47287
-grasse_prs_eco1,timed_endpoints,43474
+grasse_prs_eco1,timed_endpoints,54152
 grasse_prs_eco1,wire_length_um,501361
 grasse_prs_lp,bench_latency_cycles,1587
 grasse_prs_lp,bench_symbol_cycles,1316
@@ -75,13 +75,13 @@ grasse_prs_lp,cell_area_um2,8166.16
 grasse_prs_lp,core_area_um2,23720.5
 grasse_prs_lp,die_area_um2,26539
 grasse_prs_lp,excepted_endpoints,0
-grasse_prs_lp,exceptions,4
+grasse_prs_lp,exceptions,2
 grasse_prs_lp,hold_slack_ns,0.009504
 grasse_prs_lp,period_ns,0.941
 grasse_prs_lp,power_mw,63.9621
 grasse_prs_lp,setup_slack_ns,0.060739
 grasse_prs_lp,synth_cells,44691
-grasse_prs_lp,timed_endpoints,43674
+grasse_prs_lp,timed_endpoints,54449
 grasse_prs_lp,wire_length_um,493382
 grasse_prs_lp_eco3,bench_latency_cycles,1587
 grasse_prs_lp_eco3,bench_symbol_cycles,1316
